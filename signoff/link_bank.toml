@@ -11,6 +11,7 @@ sdc = ["constraints/link_bank/shift.sdc"]
 
 [files]
 synth = "build/link_bank/synth.v"
+def = "build/link_bank/place.def"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -25,3 +26,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the floorplan"
+
+[[macro]]
+name = "lane"
+lef = "build/lane/lane.lef"
+lib = { slow = "build/lane/lane_ss.lib", typical = "build/lane/lane_tt.lib", fast = "build/lane/lane_ff.lib" }
+
+# drivers, loads and the scan port budgets that the specification leaves to the block
+[[timing.port]]
+name = "clk_ln"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,16 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# cells, pins and the M5 straps, without the rails
+gui::set_display_controls "Layers/M1" visible false
+gui::set_display_controls "Layers/M2" visible false
+
+# The whole die must be named: the default view is too large to write.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $micron}}]
+save_image -area $area -width 2400 $::env(PICTURE)
