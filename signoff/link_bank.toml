@@ -57,3 +57,11 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[mutants.keep]]
+module = "clock_buffer"
+reason = "its simulation delay puts the divided clocks in the same time step as clk_ln"
+
+[[mutants.keep]]
+module = "clock_delay"
+reason = "its simulation delay matches the divider's on the clk_ln trunk"
