@@ -287,29 +287,40 @@ LANE_CLOCK_ROUTING_LAYERS = M4-M5
 LANE_FILL_CELLS = $(foreach vt,R L,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 LANE_VIEWS = $(LANE_BUILD)/views
 
-lane_cts_environment = $(lane_environment) CLOCK_ROUTING_LAYERS=$(LANE_CLOCK_ROUTING_LAYERS) \
+# The back end times the scan paths in functional mode too, so that hold repair covers them
+# and scan_en gets its buffer tree. Sign-off holds scan_en low in that mode and times the
+# chains in shift mode.
+LANE_FLOW_SDC = $(LANE_BUILD)/flow.sdc
+$(LANE_FLOW_SDC): $(LANE_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^set_case_analysis .*scan_en' $< > $@
+
+# The tree aims at 63 ps of clock slew at the slow corner (load ratio 1.0), under 40 ps at the
+# typical one. The hold margin of 15 ps covers the few ps that the lane loses in flat timing.
+lane_cts_environment = $(lane_environment) SDC_FILE=$(LANE_FLOW_SDC) CLOCK_ROUTING_LAYERS=$(LANE_CLOCK_ROUTING_LAYERS) \
     CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
     CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
-    CLOCK_MAX_SKEW=20 CLOCK_CLUSTER_SIZE=40 CLOCK_LOAD_RATIO=1.0 SETUP_MARGIN=30 HOLD_MARGIN=15
-lane_route_environment = $(lane_environment) CLOCK_ROUTING_LAYERS=$(LANE_CLOCK_ROUTING_LAYERS) \
+    CLOCK_MAX_SKEW=20 CLOCK_CLUSTER_SIZE=40 CLOCK_LOAD_RATIO=1.0 SETUP_MARGIN=30 HOLD_MARGIN=15 \
+    PORT_BUFFER=BUFx4_ASAP7_75t_R
+lane_route_environment = $(lane_environment) SDC_FILE=$(LANE_FLOW_SDC) CLOCK_ROUTING_LAYERS=$(LANE_CLOCK_ROUTING_LAYERS) \
     ROUTING_ADJUSTMENT=0.2 SETUP_MARGIN=20 HOLD_MARGIN=15
-lane_finish_environment = $(lane_environment) FILL_CELLS="$(LANE_FILL_CELLS)"
+lane_finish_environment = $(lane_environment) SDC_FILE=$(LANE_FLOW_SDC) FILL_CELLS="$(LANE_FILL_CELLS)"
 
-$(LANE_BUILD)/cts.stamp: $(LANE_BUILD)/place.odb flow/lane/clock.tcl $(LANE_COMMON) FORCE
+$(LANE_BUILD)/cts.stamp: $(LANE_BUILD)/place.odb $(LANE_FLOW_SDC) flow/lane/clock.tcl $(LANE_COMMON) FORCE
 	$(call content_stamp,$(lane_cts_environment))
 $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.stamp
 	@echo "lane: clock tree"
 	@$(lane_cts_environment) $(call run_layout,flow/lane/clock.tcl,$(LANE_BUILD)/cts.log)
 	@$(call check_layout_log,$(LANE_BUILD)/cts.log)
 
-$(LANE_BUILD)/route.stamp: $(LANE_BUILD)/cts.odb flow/lane/route.tcl $(LANE_COMMON) FORCE
+$(LANE_BUILD)/route.stamp: $(LANE_BUILD)/cts.odb $(LANE_FLOW_SDC) flow/lane/route.tcl $(LANE_COMMON) FORCE
 	$(call content_stamp,$(lane_route_environment))
 $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.stamp
 	@echo "lane: route"
 	@$(lane_route_environment) $(call run_layout,flow/lane/route.tcl,$(LANE_BUILD)/route.log)
 	@$(call check_layout_log,$(LANE_BUILD)/route.log)
 
-$(LANE_BUILD)/final.stamp: $(LANE_BUILD)/route.odb flow/lane/finish.tcl $(LANE_COMMON) FORCE
+$(LANE_BUILD)/final.stamp: $(LANE_BUILD)/route.odb $(LANE_FLOW_SDC) flow/lane/finish.tcl $(LANE_COMMON) FORCE
 	$(call content_stamp,$(lane_finish_environment))
 $(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.stamp
 	@echo "lane: fill and final database"
@@ -335,7 +346,13 @@ $(LANE_BUILD)/lane.png: $(LANE_BUILD)/final.odb flow/lane/picture.tcl
 LANE_VIEW_FILES = $(LANE_VIEWS)/lane.lef $(foreach corner,ss ff,$(LANE_VIEWS)/lane_$(corner).lib $(LANE_VIEWS)/lane_$(corner).spef) \
     $(LANE_VIEWS)/lane.v $(LANE_VIEWS)/lane.gds $(LANE_VIEWS)/lane.sdc
 
-$(LANE_BUILD)/views.stamp: $(LANE_BUILD)/final.odb $(LANE_BUILD)/abstract.sdc flow/lane/views.tcl FORCE
+# Timing views keep the scan_en arcs, which the top's own case analysis holds in functional
+# mode, and have no set_driving_cell, which the model would count into every arc.
+$(LANE_VIEWS)/view.sdc: $(LANE_FLOW_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(LANE_BUILD)/views.stamp: $(LANE_BUILD)/final.odb $(LANE_VIEWS)/view.sdc flow/lane/views.tcl FORCE
 	$(call content_stamp,$(lane_environment))
 $(LANE_VIEWS)/lane.lef: $(LANE_BUILD)/views.stamp
 	@echo "lane: LEF view"
@@ -344,7 +361,7 @@ $(LANE_VIEWS)/lane.lef: $(LANE_BUILD)/views.stamp
 $(LANE_VIEWS)/lane_%.lib $(LANE_VIEWS)/lane_%.spef: $(LANE_BUILD)/views.stamp
 	@echo "lane: timing view and parasitics, $*"
 	@mkdir -p $(@D)
-	@$(lane_environment) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(LANE_BUILD)/abstract.sdc \
+	@$(lane_environment) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(LANE_VIEWS)/view.sdc \
 	    VIEW_FILE=$(LANE_VIEWS)/lane_$*.lib VIEW_SPEF=$(LANE_VIEWS)/lane_$*.spef \
 	    $(call run_layout,flow/lane/views.tcl,$(LANE_VIEWS)/$*.log)
 	@$(call check_layout_log,$(LANE_VIEWS)/$*.log)
@@ -363,3 +380,4 @@ lane-cts: $(LANE_BUILD)/cts.odb
 lane-route: $(LANE_BUILD)/route.odb
 lane-final: $(LANE_BUILD)/final.gds $(LANE_BUILD)/lane.png
 lane-views: $(LANE_VIEW_FILES)
+

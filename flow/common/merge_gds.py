@@ -1,4 +1,3 @@
-# klayout -zz -r merge_gds.py -rd def_file=... -rd lefs="..." -rd cells="..." -rd tech=... -rd out=...
 import pya
 
 technology = pya.Technology()

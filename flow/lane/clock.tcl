@@ -4,8 +4,19 @@ read_stage place
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
-# The platform's clock wire value (51 ohm/um) is that of M2. The trunks run on M4 and M5,
-# which have under half of it, and the estimate would build a deeper tree than needed.
+# port buffers
+# Placement gives no buffer to an input that its constraints hold constant (scan_en).
+set block [ord::get_db_block]
+foreach port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} continue
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+        -buffer_name [$net getName]_port -net_name [$net getName]_port
+}
+
+# The platform's clock wire value (51 ohm/um) is above that of every routing layer. The trunks
+# run on M4 and M5 at about 20 ohm/um, and the platform value would build a deeper tree.
 set_wire_rc -clock -layer M5
 
 # trees
@@ -38,6 +49,7 @@ while {1} {
     set next_gap [tree_gap]
     if {abs($next_gap) >= abs($gap)} {
         remove_buffers $buffer
+        estimate_parasitics -placement
         break
     }
     lappend matching $buffer
@@ -46,7 +58,6 @@ while {1} {
 if {[llength $matching]} {
     set_dont_touch $matching
 }
-set gap [tree_gap]
 puts [format "clock: %d buffers at the roots, clk_ln %.1f ps after clk_fr at the slow corner" [llength $matching] $gap]
 report_clock_latency -corner ss
 report_clock_latency -corner ff
