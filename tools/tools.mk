@@ -39,3 +39,7 @@ define prove_equivalence
     tools/equivalence.yaml.in > $(1)/job.yaml
 @cd "$$(realpath $(1))" && /usr/bin/time -f 'eqcheck wall %e s, peak %M KB' $(EQCHECK) --config job.yaml > $(8) 2>&1; status=$$?; tail -5 $(8); exit $$status
 endef
+
+# four-state simulation of a file list; exits 1 on an error of the testbench
+# $(call simulate_four_state,FILE_LIST,TOP,LOG)
+simulate_four_state = $(POPPY) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
