@@ -1,0 +1,147 @@
+# the project's own checks, beside sign-off
+
+CHECKS_BUILD = build/checks
+VERILATOR ?= verilator
+YOSYS ?= yosys
+
+# netlists under check
+CHECK_LANE_STAGE ?= gpl
+CHECK_TOP_STAGE ?= gpl
+CHECK_LANE_NETLIST ?= $(LANE_BUILD)/$(CHECK_LANE_STAGE).v
+CHECK_TOP_NETLIST ?= $(TOP_BUILD)/$(CHECK_TOP_STAGE).v
+CHECK_TOP_CHAINS ?= 8
+MACRO_MODELS = tb/models/fakeram7_256x256.sv tb/models/fakeram7_128x64.sv
+
+# cell models for netlist simulation
+# They are written from Liberty, which covers every threshold flavour. Its flops take their
+# value at the clock edge like RTL, whereas the kit's Verilog flops let a flop behind a
+# deeper clock buffer take its neighbour's new value in zero-delay simulation.
+CELL_MODELS = $(CHECKS_BUILD)/cells/liberty.v
+
+$(CELL_MODELS): $(call kit_libs,RVT LVT SLVT,TT)
+	@mkdir -p $(@D)
+	@TMPDIR=/tmp $(YOSYS) -q -l $(@D)/yosys.log \
+	    -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# zero-delay netlist bench, from registers that start at random
+# Clock gates and physical cells, which Liberty leaves without a function, get models of
+# their own.
+# $(call build_netlist_bench,FOLDER,TOP,NETLISTS,OTHER_FILES,OPTIONS)
+define build_netlist_bench
+@rm -rf $(1) && mkdir -p $(1)
+@python3 checks/netlist_cells.py models --library $(CELL_MODELS) $(3) > $(1)/cells.v
+@echo "$(2): building on $(3)"
+@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --timescale 1ns/1ps \
+    --build-jobs $(THREADS) -CFLAGS -O1 --top-module $(2) -Mdir $(1)/obj $(5) \
+    $(CELL_MODELS) $(1)/cells.v $(3) $(4) > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+random_start = +verilator+rand+reset+2 +verilator+seed+1
+
+# scan shift
+# Every flop must sit on exactly one chain, so the chain lengths add up to the netlist's flops.
+# $(call build_scan_shift,FOLDER,CHAINS,NETLISTS,OPTIONS)
+build_scan_shift = $(call build_netlist_bench,$(1),scan_shift_tb,$(3),checks/scan_shift_tb.sv $(MACRO_MODELS),-GCHAINS=$(2) $(4))
+# $(call scan_shift,FOLDER,NETLISTS)
+scan_shift = $(1)/obj/Vscan_shift_tb $(random_start) +flops=$$(python3 checks/netlist_cells.py flops $(2)) \
+    > $(1)/run.log 2>&1; grep -E '^chain|SCAN' $(1)/run.log; grep -q '^SCAN PASS' $(1)/run.log
+
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane: $(CELL_MODELS) $(CHECK_LANE_NETLIST)
+	$(call build_scan_shift,$(CHECKS_BUILD)/scan_shift_lane,1,$(CHECK_LANE_NETLIST),+define+SCAN_LANE)
+	@$(call scan_shift,$(CHECKS_BUILD)/scan_shift_lane,$(CHECK_LANE_NETLIST))
+
+scan-shift-top: $(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	$(call build_scan_shift,$(CHECKS_BUILD)/scan_shift_top,$(CHECK_TOP_CHAINS),$(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST))
+	@$(call scan_shift,$(CHECKS_BUILD)/scan_shift_top,$(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST))
+
+# The check must fail on a copy of the lane whose chain is cut at one flop.
+scan-shift-bad: $(CELL_MODELS) $(CHECK_LANE_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)/scan_shift_bad
+	@awk -f tests/cases/scan_shift/cut_link.awk $(CHECK_LANE_NETLIST) > $(CHECKS_BUILD)/scan_shift_bad/lane.v
+	$(call build_scan_shift,$(CHECKS_BUILD)/scan_shift_bad/bench,1,$(CHECKS_BUILD)/scan_shift_bad/lane.v,+define+SCAN_LANE)
+	@if $(call scan_shift,$(CHECKS_BUILD)/scan_shift_bad/bench,$(CHECKS_BUILD)/scan_shift_bad/lane.v); then \
+	    echo "the check passed a cut chain"; exit 1; fi
+
+# four-state reset
+# The RTL runs with the kit's own cell models.
+RESET_RTL = rtl/link_pkg.sv $(filter-out rtl/link_pkg.sv,$(LANE_RTL) $(TOP_RTL))
+RESET_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+# $(call reset_x,FOLDER,RTL_FILES)
+define reset_x
+$(if $(value simulate_four_state),,$(error the tool layer defines no simulate_four_state))
+@mkdir -p $(1)
+@printf '%s\n' --timescale 1ns/1ps $(2) $(MACRO_MODELS) $(RESET_CELLS) checks/reset_x_tb.sv > $(1)/files.f
+endef
+reset_x_run = $(call simulate_four_state,$(1)/files.f,reset_x_tb,$(1)/run.log); status=$$?; \
+    grep -v warning $(1)/run.log | grep -v '^ *Time:'; test $$status -eq 0 && grep -q '^RESET PASS' $(1)/run.log
+
+.PHONY: reset-x reset-x-bad
+reset-x: $(RESET_RTL) checks/reset_x_tb.sv
+	$(call reset_x,$(CHECKS_BUILD)/reset_x,$(RESET_RTL))
+	@$(call reset_x_run,$(CHECKS_BUILD)/reset_x)
+
+# The check must fail on a copy of the RTL in which the clk_q domain is never reset.
+RESET_BAD_RTL = $(CHECKS_BUILD)/reset_x_bad/rtl
+reset-x-bad: $(RESET_RTL) checks/reset_x_tb.sv tests/cases/reset_x/no_clk_q_reset.patch
+	@rm -rf $(RESET_BAD_RTL) && mkdir -p $(RESET_BAD_RTL)
+	@cp -r rtl/. $(RESET_BAD_RTL)
+	@patch -s -p1 -d $(RESET_BAD_RTL) < tests/cases/reset_x/no_clk_q_reset.patch
+	$(call reset_x,$(CHECKS_BUILD)/reset_x_bad,$(patsubst rtl/%,$(RESET_BAD_RTL)/%,$(RESET_RTL)))
+	@if $(call reset_x_run,$(CHECKS_BUILD)/reset_x_bad); then echo "the check passed an unreset domain"; exit 1; fi
+
+# SLVT share
+SLVT_LIMIT_PCT = 32
+
+.PHONY: slvt-share slvt-share-lane slvt-share-top slvt-share-bad
+slvt-share: slvt-share-lane slvt-share-top
+
+slvt-share-lane: $(CHECK_LANE_NETLIST)
+	@python3 checks/netlist_cells.py threshold --limit $(SLVT_LIMIT_PCT) $^
+
+slvt-share-top: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	@python3 checks/netlist_cells.py threshold --limit $(SLVT_LIMIT_PCT) $^
+
+# The check must fail on this netlist, with 6 of its 10 logic cells on SLVT.
+slvt-share-bad:
+	@if python3 checks/netlist_cells.py threshold --limit $(SLVT_LIMIT_PCT) tests/cases/slvt_share/slvt_heavy.v; then \
+	    echo "the check passed an SLVT-heavy netlist"; exit 1; fi
+
+# read latency on a netlist
+# The top's testbench runs its latency test on the netlists of the top and the lanes, with
+# the memories' models. The RTL gives its clock buffer and delay wrappers 40 ps of simulation
+# delay, so that the divided clocks and the clk_ln trunk switch together, and the netlist
+# gets the same on those cells.
+LATENCY_BENCH = model/link_bank_model.sv tb/link_bank_lanes.sv tb/link_bank_host.sv tb/link_bank_tb.sv
+CLOCK_DELAYS = u_clock_reset.u_buffer_fr.u_cell=40 u_clock_reset.u_buffer_q.u_cell=40 \
+    u_clock_reset.u_delay_ln.g_stage*.u_cell=10
+
+# $(call build_netlist_latency,FOLDER,TOP_NETLIST,LANE_NETLIST)
+define build_netlist_latency
+@mkdir -p $(1)
+@python3 checks/netlist_cells.py delay $(addprefix --delay ,$(CLOCK_DELAYS)) $(2) > $(1)/top.v.new 2> $(1)/delay.log \
+    || { cat $(1)/delay.log; exit 1; }
+@mv $(1)/top.v.new $(1)/top.v
+$(call build_netlist_bench,$(1)/bench,link_bank_tb,$(1)/top.v $(3),checks/delayed_buffer.v $(MACRO_MODELS) $(LATENCY_BENCH))
+endef
+netlist_latency = $(1)/bench/obj/Vlink_bank_tb $(random_start) +test=latency > $(1)/run.log 2>&1; \
+    grep -E '^(FIGURE|BENCH)|latency|fail|FAIL' $(1)/run.log; grep -q '^BENCH PASS' $(1)/run.log
+
+.PHONY: netlist-latency
+netlist-latency: $(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	$(call build_netlist_latency,$(CHECKS_BUILD)/netlist_latency,$(CHECK_TOP_NETLIST),$(CHECK_LANE_NETLIST))
+	@$(call netlist_latency,$(CHECKS_BUILD)/netlist_latency)
+
+# The check must fail on a copy of the top whose upstream lane 5 has one bit stuck at 0.
+.PHONY: netlist-latency-bad
+netlist-latency-bad: $(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)/netlist_latency_bad
+	@awk -f tests/cases/netlist_latency/stuck_output.awk $(CHECK_TOP_NETLIST) > $(CHECKS_BUILD)/netlist_latency_bad/stuck.v
+	$(call build_netlist_latency,$(CHECKS_BUILD)/netlist_latency_bad,$(CHECKS_BUILD)/netlist_latency_bad/stuck.v,$(CHECK_LANE_NETLIST))
+	@if $(call netlist_latency,$(CHECKS_BUILD)/netlist_latency_bad); then echo "the check passed a stuck output"; exit 1; fi
+
+.PHONY: checks checks-bad
+checks: scan-shift reset-x slvt-share netlist-latency
+checks-bad: scan-shift-bad reset-x-bad slvt-share-bad netlist-latency-bad
