@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at SS with 5% derates and the
+specification's uncertainties, hold at FF, both in ps. Before the clock tree the clocks are
+ideal. Overflow is the global router's count of tracks over capacity. Each run has a record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS clk_ln / clk_fr / clk_q
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `lane_first_placement`_
+     - lane, depth 12
+     - placement
+     - +57.6 / +160.4 / -
+     - 0
+     - +2.7
+     - -
+     - -
+     - 2,272 um2 cells, 62%
+   * - `top_first_placement`_
+     - top
+     - placement
+     - -249 / -232 / -58 (scan_en); -7.9 / +112.6 / +448 without
+     - -
+     - -11.6
+     - 0 (after 7 rounds)
+     - -
+     - 561.6 x 280.8 um die, 54%
+   * - `lane_signoff`_
+     - lane, depth 15
+     - sign-off
+     - +68.0 / +215.6 / -
+     - 0
+     - +13.6
+     - 23
+     - 0
+     - 2,639 um2 cells, 63.8%
+
+.. _lane_first_placement: lane_first_placement.rst
+.. _top_first_placement: top_first_placement.rst
+.. _lane_signoff: lane_signoff.rst

@@ -1,0 +1,57 @@
+# link_bank
+
+The link and bank-emulation block of a buffered memory module emulator, in ASAP7 at a 1.0 GHz
+lane clock. It receives eight downstream lanes on its west edge, deskews them into one 1024-bit
+frame every 2 ns, decodes tagged reads, writes and configuration packets, emulates 16 banks in
+four groups over a 64 KB memory, and returns read lines with their tags and acks on eight
+upstream lanes on its east edge, with a replay ring for go-back-N recovery. It is built in two
+levels: the `lane` partition, hardened once and placed eight times, and the `link_bank` top with
+its 16 SRAM macros.
+
+![Placed top level: lane column west, spine, data and ring SRAM rows north and south, middle channel](runs/link_bank_place.png)
+
+## Status
+
+The lane partition is signed off: its full sign-off run gives SIGNOFF PASS (record in
+`runs/lane_signoff.rst`). The top level is not signed off: it is built through placement, and
+its clock tree and routing are in progress. The figures below come from the runs recorded in
+`runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Read latency, max | 46,000 ps | 35,000 ps (RTL) | bench `test=latency` |
+| Read latency, spread | 0 ps | 0 ps (RTL) | bench `test=latency` |
+| Upstream lines per 1000 frames | at least 1,750 | 1,750 | bench `test=workload` |
+| Coverage, lines and branches | 90% | 99.8% and 99.6% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off `mutants` |
+| Lane: setup slack at SS | 0 ps | +68 ps | lane sign-off |
+| Lane: hold slack at FF | 0 ps | +13.6 ps | lane sign-off |
+| Lane: static IR drop | 1% | 0.22% | lane sign-off |
+| Lane: cells | 42,000 ceiling, 21,000 estimate | 13,294 (deskew depth 15) | lane sign-off |
+| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,866 | top placement |
+| SLVT share | 32% | 0% | `make slvt-share` |
+
+## Building
+
+    make bench                 lock, design and bench checks of the top
+    make lane-place            lane through placement
+    make link_bank-place       top through placement
+    make model                 protocol and pipeline models (outside CI)
+    make ci                    what CI runs (`bash .ci/run`)
+
+The test command is `make ci`. It needs the installed sign-off command `signoff`, which is the
+project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst).
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL: `lane/`, `top/`, wrappers in `lib/`, the package `link_pkg.sv` |
+| `tb/`, `model/` | top-level testbench, unit benches, macro models, reference model, Murphi models |
+| `constraints/` | SDC of each level by mode (`func`, `shift`) |
+| `flow/` | floorplan, scan, power grid, placement, clock tree and routing scripts of each level |
+| `checks/` | the project's own checks: scan shift, four-state reset, SLVT share, latency on netlists |
+| `signoff/` | sign-off configurations and the locked limits |
+| `doc/` | implementation plan, interface specification, design review, protocol models |
+| `runs/` | run table and run records |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
