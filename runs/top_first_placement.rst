@@ -71,3 +71,7 @@ was -11.6 ps before any hold repair.
 The first global route had 60,932 tracks over capacity and cleared in seven more rounds. At
 the spine's east edge M4 carries 18.8% and M6 35.8% of their tracks, below the plan's estimate
 of 42% (DR-6).
+
+The picture link_bank_place_congestion.png is the open tools' congestion estimate of this
+placement, reduced in size. Warm colours mark high use. The spine and the middle channel stay
+below the macro rows' pin edges, and the gaps between macro pairs are almost unused.
