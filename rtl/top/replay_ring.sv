@@ -104,12 +104,20 @@ module replay_ring (
       rewind_group <= us_ack_seq;
     end
 
+    // Replay from the oldest group still unacknowledged when the rewind starts, not from the
+    // NAKed one: an ack that came in while the rewind waited frees that group's ring slot for a
+    // new group. With every group acknowledged there is nothing to replay.
     if (rewind_start) begin
       rewind_wait <= 1'b0;
-      ring_reading <= 1'b1;
-      read_addr <= {rewind_group[5:0], 2'd0};
-      read_end <= {newest_seq, 2'd3};
-      holdoff <= HOLDOFF_CYCLES;
+      if (ack_base != next_seq) begin
+        ring_reading <= 1'b1;
+        read_addr <= {ack_base[5:0], 2'd0};
+        read_end <= {newest_seq, 2'd3};
+        holdoff <= HOLDOFF_CYCLES;
+        rewind_group <= ack_base;
+      end else begin
+        res_stop <= 1'b0;
+      end
     end
 
     // reservations restart in time for the group after the last replayed one
