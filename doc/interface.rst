@@ -542,8 +542,11 @@ it is ignored as described below. A rewind proceeds as follows:
 
 1. The scheduler stops issuing reads at once.
 2. Groups that already hold reserved word-times, at most two, are sent and stored as usual.
-3. From the next group boundary, groups g to the newest sequenced group are read from the ring
-   and sent with their stored fields and current fields. No other group is sent meanwhile.
+3. From the next group boundary, the groups from the oldest one still unacknowledged at that
+   boundary to the newest sequenced group are read from the ring and sent with their stored
+   fields and current fields. No other group is sent meanwhile. The oldest unacknowledged group
+   is g unless an acknowledgement arrived while the rewind waited, and when every group has been
+   acknowledged by then nothing is replayed.
 4. New groups follow the last replayed group, and reads issue again in time for them.
 
 A NAK that arrives while a rewind is pending or in progress is ignored apart from its
