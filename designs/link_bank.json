@@ -86,7 +86,8 @@
       "+test=errors +seed=2",
       "+test=config",
       "+test=ordering",
-      "+test=ordering +seed=2"
+      "+test=ordering +seed=2",
+      "+test=due"
     ]
   },
   "spec": "doc/interface.rst",
