@@ -5,6 +5,12 @@ POPPY ?= poppy
 OPENROAD ?= openroad
 THREADS ?= 8
 
+# every tool above is installed
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) $(OPENROAD); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
 # synthesis: tools/synthesis.tcl reads its inputs from the environment
 # $(call synthesize,LOG)
 synthesize = $(GATESYN) tools/synthesis.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
