@@ -11,7 +11,7 @@ include checks/checks.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: help bench early ci signoff
+.PHONY: help bench early ci signoff signoff-lane signoff-top
 help:
 	@echo "make bench          lock, design and bench checks of both levels"
 	@echo "make lane-place     lane through placement (lane-gpl stops after global placement)"
@@ -19,6 +19,7 @@ help:
 	@echo "make early          constraint checks of both levels on their placed layouts"
 	@echo "make model          protocol and pipeline models (outside CI)"
 	@echo "make ci             what CI runs"
+	@echo "make signoff        both levels to GDS, the sign-off command on each, and the own checks"
 
 bench:
 	$(SIGNOFF) run signoff/link_bank.toml --only lock,design,bench --out build/signoff/link_bank.bench
@@ -28,3 +29,14 @@ early: lane-place
 
 ci:
 	bash .ci/run
+
+# Every level to GDS from a clean checkout, the sign-off command on the lane and then on the
+# top, and the project's own checks on the routed netlists. Run outside CI.
+signoff-lane: lane-final lane-views
+	$(SIGNOFF) run signoff/lane.toml --out build/signoff/lane -j $(THREADS)
+
+signoff-top: signoff-lane link_bank-final
+	$(SIGNOFF) run signoff/link_bank.toml --out build/signoff/link_bank -j $(THREADS)
+
+signoff: signoff-top
+	$(MAKE) checks flat-timing clock-report CHECK_LANE_STAGE=final CHECK_TOP_STAGE=final

@@ -126,10 +126,10 @@ lane-check-bad:
 	@grep '^check' $(LANE_BUILD)/check_bad.log
 
 lane-equivalence: $(LANE_BUILD)/synth.v
-	$(call prove_equivalence,$(LANE_BUILD)/equivalence,lane,$(LANE_BUILD)/synth.v,$(LANE_BUILD)/stages,$(LANE_RTL),$(call kit_libs,$(LANE_VT),SS),clk_ln clk_fr,eqcheck.log)
+	$(call prove_equivalence,$(LANE_BUILD)/equivalence,lane,$(LANE_BUILD)/synth.v,$(LANE_BUILD)/stages,$(LANE_RTL),$(call kit_libs,$(LANE_VT),SS),clk_ln clk_fr,equivalence.log)
 
 lane-equivalence-gpl: $(LANE_BUILD)/gpl.odb
-	$(call prove_equivalence,$(LANE_BUILD)/equivalence_gpl,lane,$(LANE_BUILD)/gpl.v,$(LANE_BUILD)/stages,$(LANE_RTL),$(call kit_libs,$(LANE_VT),SS),clk_ln clk_fr,eqcheck.log)
+	$(call prove_equivalence,$(LANE_BUILD)/equivalence_gpl,lane,$(LANE_BUILD)/gpl.v,$(LANE_BUILD)/stages,$(LANE_RTL),$(call kit_libs,$(LANE_VT),SS),clk_ln clk_fr,equivalence.log)
 
 # lane views for the top
 # The source stage moves from the placed to the routed lane once it exists.
@@ -343,7 +343,7 @@ $(LANE_BUILD)/lane.png: $(LANE_BUILD)/final.odb flow/lane/picture.tcl
 	    $(call draw_layout,flow/lane/picture.tcl,$(LANE_BUILD)/lane_picture.log)
 
 # hand-off views of the routed lane, one corner a session
-LANE_VIEW_FILES = $(LANE_VIEWS)/lane.lef $(foreach corner,ss ff,$(LANE_VIEWS)/lane_$(corner).lib $(LANE_VIEWS)/lane_$(corner).spef) \
+LANE_VIEW_FILES = $(LANE_VIEWS)/lane.lef $(foreach corner,ss ff tt,$(LANE_VIEWS)/lane_$(corner).lib $(LANE_VIEWS)/lane_$(corner).spef) \
     $(LANE_VIEWS)/lane.v $(LANE_VIEWS)/lane.gds $(LANE_VIEWS)/lane.sdc
 
 # Timing views keep the scan_en arcs, which the top's own case analysis holds in functional
@@ -361,7 +361,7 @@ $(LANE_VIEWS)/lane.lef: $(LANE_BUILD)/views.stamp
 $(LANE_VIEWS)/lane_%.lib $(LANE_VIEWS)/lane_%.spef: $(LANE_BUILD)/views.stamp
 	@echo "lane: timing view and parasitics, $*"
 	@mkdir -p $(@D)
-	@$(lane_environment) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(LANE_VIEWS)/view.sdc \
+	@$(lane_environment) LIB_FILES_TT="$(call kit_libs,$(LANE_VT),TT)" VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(LANE_VIEWS)/view.sdc \
 	    VIEW_FILE=$(LANE_VIEWS)/lane_$*.lib VIEW_SPEF=$(LANE_VIEWS)/lane_$*.spef \
 	    $(call run_layout,flow/lane/views.tcl,$(LANE_VIEWS)/$*.log)
 	@$(call check_layout_log,$(LANE_VIEWS)/$*.log)
@@ -381,3 +381,82 @@ lane-route: $(LANE_BUILD)/route.odb
 lane-final: $(LANE_BUILD)/final.gds $(LANE_BUILD)/lane.png
 lane-views: $(LANE_VIEW_FILES)
 
+# top back end
+# Clocks route on M4 to M7; the tree's estimate takes M5's resistance.
+TOP_CLOCK_ROUTING_LAYERS = M4-M7
+TOP_FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# The clock trees' buffers are SLVT, which took some 90 ps off the insertion delay of every
+# clock at about 1% of the cells. Only the buffer library is read, and the data paths keep
+# to RVT and LVT.
+TOP_CLOCK_VT = SLVT
+TOP_CLOCK_LEF = $(call kit_lefs,$(TOP_CLOCK_VT))
+top_clock_lib = $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(TOP_CLOCK_VT)_$(1)_nldm_220122.lib.gz
+# From the clock tree on, the lanes are timed by the views of the routed lane, whose clock
+# tree path delays the top's trees are balanced against.
+TOP_LANE_LIB_SS = $(LANE_VIEWS)/lane_ss.lib
+TOP_LANE_LIB_FF = $(LANE_VIEWS)/lane_ff.lib
+top_backend_environment = $(top_environment) \
+    CELL_LEFS="$(call kit_lefs,$(TOP_VT)) $(TOP_CLOCK_LEF) $(TOP_MACRO_LEFS)" \
+    LIB_FILES_SS="$(call kit_libs,$(TOP_VT),SS) $(call top_clock_lib,SS) $(TOP_LANE_LIB_SS) $(TOP_MACRO_LIBS)" \
+    LIB_FILES_FF="$(call kit_libs,$(TOP_VT),FF) $(call top_clock_lib,FF) $(TOP_LANE_LIB_FF) $(TOP_MACRO_LIBS)" \
+    DONT_USE_CELLS="$(DONT_USE_CELLS) *_ASAP7_75t_SL"
+
+top_cts_environment = $(top_backend_environment) CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_ROUTING_LAYERS) \
+    CLOCK_CELL_LEF=$(TOP_CLOCK_LEF) \
+    CLOCK_BUFFERS="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
+    CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_TRUNK_STEP=60 \
+    CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_SL CLOCK_DIVIDER_FLOP=SDFHx4_ASAP7_75t_L \
+    CLOCK_MAX_SKEW=40 CLOCK_CLUSTER_SIZE=30 CLOCK_GATE_REACH=50 SETUP_MARGIN=30 HOLD_MARGIN=15
+TOP_CLOCK_SCRIPTS = flow/link_bank/clock_report.tcl
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(TOP_LANE_LIB_SS) $(TOP_LANE_LIB_FF) flow/link_bank/clock.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
+	$(call content_stamp,$(top_cts_environment))
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
+	@echo "link_bank: clock tree"
+	@$(top_cts_environment) $(call run_layout,flow/link_bank/clock.tcl,$(TOP_BUILD)/cts.log)
+	@$(call check_layout_log,$(TOP_BUILD)/cts.log)
+
+top_route_environment = $(top_backend_environment) CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_ROUTING_LAYERS) \
+    ROUTING_ADJUSTMENT=0.15 SETUP_MARGIN=20 HOLD_MARGIN=15
+top_finish_environment = $(top_backend_environment) FILL_CELLS="$(TOP_FILL_CELLS)"
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb flow/link_bank/route.tcl flow/link_bank/route_areas.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
+	$(call content_stamp,$(top_route_environment))
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
+	@echo "link_bank: route"
+	@$(top_route_environment) $(call run_layout,flow/link_bank/route.tcl,$(TOP_BUILD)/route.log)
+	@$(call check_layout_log,$(TOP_BUILD)/route.log)
+
+# fill, final database and DEF, netlist and parasitics
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb flow/link_bank/finish.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
+	$(call content_stamp,$(top_finish_environment))
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
+	@echo "link_bank: fill and final database"
+	@$(top_finish_environment) $(call run_layout,flow/link_bank/finish.tcl,$(TOP_BUILD)/final.log)
+	@$(call check_layout_log,$(TOP_BUILD)/final.log)
+
+# GDS: the kit's drawn cells and the lanes' own GDS merged into the routed DEF. The
+# memories have no layout and stay empty cells.
+TOP_LANE_GDS ?= $(LANE_BUILD)/final.gds
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.odb $(TOP_LANE_GDS) flow/link_bank/merge_gds.py FORCE
+	$(call content_stamp,$(TOP_VT) $(TOP_CLOCK_VT))
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
+	@echo "link_bank: GDS"
+	@$(KLAYOUT) -zz -r flow/link_bank/merge_gds.py -rd def_file=$(TOP_BUILD)/final.def \
+	    -rd lefs="$(abspath $(TECH_LEF) $(call kit_lefs,$(TOP_VT) $(TOP_CLOCK_VT)) $(TOP_MACRO_LEFS))" \
+	    -rd cells="$(foreach vt,$(TOP_VT) $(TOP_CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)" \
+	    -rd blocks="$(TOP_LANE_GDS)" -rd empty='fakeram7_.*' \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ > $(TOP_BUILD)/gds.log 2>&1 || { tail $(TOP_BUILD)/gds.log; exit 1; }
+
+$(TOP_BUILD)/link_bank.png: $(TOP_BUILD)/final.odb flow/link_bank/routed_picture.tcl
+	@$(top_backend_environment) LAYOUT_DEF=$(TOP_BUILD)/final.def PICTURE=$@ PICTURE_WIDTH=1200 \
+	    $(call draw_layout,flow/link_bank/routed_picture.tcl,$(TOP_BUILD)/final_picture.log)
+
+# The congestion report shares the table of areas with the route.
+$(TOP_BUILD)/congestion.txt: flow/link_bank/route_areas.tcl
+
+.PHONY: link_bank-cts link_bank-route link_bank-final
+link_bank-cts: $(TOP_BUILD)/cts.odb
+link_bank-route: $(TOP_BUILD)/route.odb
+link_bank-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/link_bank.png

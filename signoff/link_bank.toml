@@ -11,7 +11,8 @@ sdc = ["constraints/link_bank/shift.sdc"]
 
 [files]
 synth = "build/link_bank/synth.v"
-def = "build/link_bank/place.def"
+def = "build/link_bank/final.def"
+gds = "build/link_bank/final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -29,8 +30,8 @@ reason = "the scan chains are stitched after the floorplan"
 
 [[macro]]
 name = "lane"
-lef = "build/lane/lane.lef"
-lib = { slow = "build/lane/lane_ss.lib", typical = "build/lane/lane_tt.lib", fast = "build/lane/lane_ff.lib" }
+lef = "build/lane/views/lane.lef"
+lib = { slow = "build/lane/views/lane_ss.lib", typical = "build/lane/views/lane_tt.lib", fast = "build/lane/views/lane_ff.lib" }
 
 # drivers, loads and the scan port budgets that the specification leaves to the block
 [[timing.port]]

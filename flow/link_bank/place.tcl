@@ -9,6 +9,11 @@ set micron [$block getDbUnitsPerMicron]
 # M1 holds the cells' pins and rails, so routing starts on M2; M8 and M9 carry only power
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
+# The clock multiplexers, matched delays and divider buffers stay as the RTL builds them.
+# The delays on scan_clk see a constant in functional mode, and timing-driven placement
+# removes them otherwise.
+set_dont_touch [get_cells u_clock_reset.u_*]
+
 # a buffer at every port but the clocks
 buffer_ports -inputs -outputs
 

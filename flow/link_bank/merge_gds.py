@@ -1,0 +1,48 @@
+# klayout -zz -r merge_gds.py -rd def_file=... -rd lefs="..." -rd cells="..." -rd blocks="..." -rd empty=REGEX -rd tech=... -rd out=...
+import re
+
+import pya
+
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+
+# LEF paths are given whole, since the technology file counts its own from the DEF's folder
+# and a via that it misses is dropped with only a warning.
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+design = layout.top_cell()
+
+# drawn cells and hardened blocks in place of their LEF outlines
+# Memories without a layout of their own match the empty pattern and stay empty cells.
+library = pya.Layout()
+for gds in cells.split() + blocks.split():
+    library.read(gds)
+drawn = {cell.name for cell in library.each_cell()}
+blank = re.compile(empty)
+used = {layout.cell(index).name for index in design.called_cells()}
+missing = sorted(name for name in used if name not in drawn and not name.upper().startswith("VIA") and not blank.fullmatch(name))
+if missing:
+    raise RuntimeError("no layout for cells: " + " ".join(missing[:10]))
+for index in design.called_cells():
+    cell = layout.cell(index)
+    if cell.name in drawn or blank.fullmatch(cell.name):
+        cell.clear()
+for gds in cells.split():
+    layout.read(gds)
+
+# A block's own copies of the kit's cells are the same drawings, so they replace them.
+replace = pya.LoadLayoutOptions()
+replace.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in blocks.split():
+    layout.read(gds, replace)
+
+# the design's tree alone, without the rest of the cell libraries
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(design.name).copy_tree(design)
+merged.write(out)
+print(f"merged {design.name}: {len(used)} cells, blocks and vias, {len(missing)} without layout, written to {out}")
