@@ -45,6 +45,17 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 2,639 um2 cells, 63.8%
 
+   * - `top_first_route`_
+     - top
+     - detailed route, sign-off timing
+     - setup met at SS, TT and FF in both modes
+     - 0
+     - -70 (shift, SS); func met
+     - 0
+     - 0 after detailed route
+     - 83,933 um2, 54%
+
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_first_placement: top_first_placement.rst
 .. _lane_signoff: lane_signoff.rst
+.. _top_first_route: top_first_route.rst

@@ -13,9 +13,12 @@ its 16 SRAM macros.
 ## Status
 
 The lane partition is signed off: its full sign-off run gives SIGNOFF PASS (record in
-`runs/lane_signoff.rst`). The top level is not signed off: it is built through placement, and
-its clock tree and routing are in progress. The figures below come from the runs recorded in
-`runs/`.
+`runs/lane_signoff.rst`). The top level is not signed off. It is routed to GDS with no
+overflow and no DRC violations after detailed routing, and its sign-off timing meets setup in
+both modes and functional hold, but fails shift-mode hold and slew on scan_en
+(`runs/top_first_route.rst`). The bench's errors run fails on the RTL: a write dropped over
+credit is counted by the read ordering counters. The RTL is not frozen. Open items, each with
+its figure, are in `signoff/pending`. The top's figures come from commit 999dc69.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,7 +31,10 @@ its clock tree and routing are in progress. The figures below come from the runs
 | Lane: hold slack at FF | 0 ps | +13.6 ps | lane sign-off |
 | Lane: static IR drop | 1% | 0.22% | lane sign-off |
 | Lane: cells | 42,000 ceiling, 21,000 estimate | 13,294 (deskew depth 15) | lane sign-off |
-| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,866 | top placement |
+| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,741 | top synthesis |
+| Top: setup slack, func and shift | 0 ps | met at SS, TT, FF | top sign-off timing |
+| Top: hold slack, shift | 0 ps | -70 ps SS, -32 ps FF | top sign-off timing |
+| Top: clk_ln insertion at SS | 600 ps | 771 ps mean (flow report) | top clock tree |
 | SLVT share | 32% | 0% | `make slvt-share` |
 
 ## Building
