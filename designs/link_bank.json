@@ -100,6 +100,9 @@
     {
       "name": "fakeram7_128x64",
       "model": "tb/models/fakeram7_128x64.sv"
+    },
+    {
+      "name": "lane"
     }
   ],
   "platform": "asap7",

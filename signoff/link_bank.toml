@@ -31,6 +31,7 @@ reason = "the scan chains are stitched after the floorplan"
 [[macro]]
 name = "lane"
 lef = "build/lane/views/lane.lef"
+gds = "build/lane/views/lane.gds"
 lib = { slow = "build/lane/views/lane_ss.lib", typical = "build/lane/views/lane_tt.lib", fast = "build/lane/views/lane_ff.lib" }
 
 # drivers, loads and the scan port budgets that the specification leaves to the block
