@@ -192,7 +192,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	    $(call synthesize,$(TOP_BUILD)/synth.log)
 
 # cells per unit, against the estimate
-$(TOP_BUILD)/reports/units_synth.txt: $(TOP_BUILD)/synth.v flow/link_bank/units.tcl flow/common/units.tcl
+$(TOP_BUILD)/reports/units_synth.txt: $(TOP_BUILD)/synth.v $(LANE_LIB_SS) $(LANE_LIB_FF) flow/link_bank/units.tcl flow/common/units.tcl
 	@mkdir -p $(@D)
 	@$(top_environment) NETLIST=$< UNITS_REPORT=$@ $(call run_layout,flow/link_bank/units.tcl,$(TOP_BUILD)/units.log)
 
