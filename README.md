@@ -17,7 +17,8 @@ The lane partition is signed off: its full sign-off run gives SIGNOFF PASS (reco
 overflow and no DRC violations after detailed routing, and its sign-off timing meets setup in
 both modes and functional hold, but fails shift-mode hold and slew on scan_en
 (`runs/top_first_route.rst`). The bench's errors run fails on the RTL: a write dropped over
-credit is counted by the read ordering counters. The RTL is not frozen. Open items, each with
+credit is counted by the read ordering counters. The RTL is not frozen, and mutants stay open until that run passes. `make signoff` still
+names the flat timing and clock checks, which are not written yet, so it stops there. Open items, each with
 its figure, are in `signoff/pending`. The top's figures come from commit 999dc69.
 
 | Target | Limit | Measured | Run |
@@ -26,7 +27,7 @@ its figure, are in `signoff/pending`. The top's figures come from commit 999dc69
 | Read latency, spread | 0 ps | 0 ps (RTL) | bench `test=latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | bench `test=workload` |
 | Coverage, lines and branches | 90% | 99.8% and 99.6% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | open: cannot run while the errors run fails (27 of 30, 18 of 20 at commit 1e8cfcf) | sign-off `mutants` |
 | Lane: setup slack at SS | 0 ps | +68 ps | lane sign-off |
 | Lane: hold slack at FF | 0 ps | +13.6 ps | lane sign-off |
 | Lane: static IR drop | 1% | 0.22% | lane sign-off |
