@@ -27,7 +27,7 @@ its figure, are in `signoff/pending`. The top's figures come from commit 999dc69
 | Read latency, spread | 0 ps | 0 ps (RTL) | bench `test=latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | bench `test=workload` |
 | Coverage, lines and branches | 90% | 99.8% and 99.6% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | open: cannot run while the errors run fails (27 of 30, 18 of 20 at commit 1e8cfcf) | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | open: cannot run while the errors run fails (27 of 30, 18 of 20 before the errors run was added) | sign-off `mutants` |
 | Lane: setup slack at SS | 0 ps | +68 ps | lane sign-off |
 | Lane: hold slack at FF | 0 ps | +13.6 ps | lane sign-off |
 | Lane: static IR drop | 1% | 0.22% | lane sign-off |
