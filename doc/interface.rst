@@ -594,8 +594,9 @@ frame, and none when it resends the frame. Its available credits are the amount 
 the credits spent, plus the advance of the counter since the last clk_fr domain reset.
 
 The block polices credits. A read that arrives when the staging FIFO of its group is full,
-counting the earlier reads of the same frame, is dropped by the scheduler. A write that arrives
-when both entries of the write buffer of its group hold writes is dropped by the bank store.
+counting the earlier reads of the same frame, is dropped by the scheduler. A write is dropped by
+the decoder when two earlier writes of its group that were not dropped have not returned their
+credits in the clk_fr cycle before its release edge.
 Either sets credit_error, which stays set until the next clk_fr domain reset. A dropped read is
 not returned, a dropped write is not performed, and the credit of a dropped command does not
 return. A host that stays within its credits causes no drop.

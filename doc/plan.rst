@@ -55,7 +55,7 @@ Levels and units
    * - command decoder
      - top
      - clk_fr
-     - reads with due times, writes, configuration registers
+     - reads with due times, writes and their credit check, configuration registers
    * - scheduler
      - top
      - clk_fr and clk_q

@@ -19,13 +19,11 @@ module bank_store_group (
   output logic [3:0][3:0]   wr_done,
   output logic [3:0]        wr_credit,
   output logic              wr_backlog,
-  output logic              write_dropped,
   output logic [511:0]      cap_line
 );
 
   logic [1:0]        slot_valid;
   logic [1:0]        slot_eligible;
-  logic [1:0][3:0]   slot_dropped;
   logic              older;
   logic [7:0]        slot_address_0;
   logic [7:0]        slot_address_1;
@@ -79,49 +77,17 @@ module bank_store_group (
   assign wr_backlog = &slot_ready;
 
   // arrival
-  logic       load_slot;
-  logic       accept;
-  logic [1:0] load_bank;
+  // A write always finds a free slot, because the decoder drops writes over credit.
+  logic load_slot;
 
-  always_comb begin
-    load_slot = slot_valid[0];
-    accept = load_valid & ~(&slot_valid);
-    write_dropped = load_valid & (&slot_valid);
-    load_bank = load_address[7:6];
-  end
-
-  // A dropped write still counts in wr_done, or reads stamped after it would wait forever.
-  // It is held on the youngest buffered write of its bank and counted when that one is
-  // written, so it never counts ahead of an earlier write of the bank.
-  logic attach_valid;
-  logic attach_slot;
-  logic drop_now;
-  logic drop_later;
-
-  always_comb begin
-    if (slot_address[~older][7:6] == load_bank) begin
-      attach_valid = 1'b1;
-      attach_slot = ~older;
-    end else begin
-      attach_valid = slot_address[older][7:6] == load_bank;
-      attach_slot = older;
-    end
-    drop_now = write_dropped & (~attach_valid | (write_now & pick == attach_slot));
-    drop_later = write_dropped & ~drop_now;
-  end
+  assign load_slot = slot_valid[0];
 
   // writes done per bank
-  logic [3:0][3:0] done_increment;
+  logic [3:0] done_increment;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      done_increment[i] = 4'd0;
-      if (write_now && slot_address[pick][7:6] == 2'(i)) begin
-        done_increment[i] = 4'd1 + slot_dropped[pick];
-      end
-      if (drop_now && load_bank == 2'(i)) begin
-        done_increment[i] = done_increment[i] + 4'd1;
-      end
+      done_increment[i] = write_now && slot_address[pick][7:6] == 2'(i);
     end
   end
 
@@ -130,7 +96,6 @@ module bank_store_group (
     if (!rst_fr_n) begin
       slot_valid <= '0;
       slot_eligible <= '0;
-      slot_dropped <= '0;
       older <= 1'b0;
       read_done <= 1'b0;
       wr_done <= '0;
@@ -140,25 +105,21 @@ module bank_store_group (
         if (write_now && pick == 1'(k)) begin
           slot_valid[k] <= 1'b0;
         end
-        if (accept && load_slot == 1'(k)) begin
+        if (load_valid && load_slot == 1'(k)) begin
           slot_valid[k] <= 1'b1;
           slot_eligible[k] <= load_reached;
-          slot_dropped[k] <= 4'd0;
         end else begin
           slot_eligible[k] <= slot_valid[k] & (slot_eligible[k] | slot_reached[k]);
-          if (drop_later && attach_slot == 1'(k)) begin
-            slot_dropped[k] <= slot_dropped[k] + 4'd1;
-          end
         end
       end
-      if (accept) begin
+      if (load_valid) begin
         older <= ~load_slot;
       end
 
       read_done <= read_now;
 
       for (int i = 0; i < 4; i++) begin
-        wr_done[i] <= wr_done[i] + done_increment[i];
+        wr_done[i] <= wr_done[i] + {3'd0, done_increment[i]};
       end
       wr_credit <= wr_credit + {3'd0, write_now};
     end
@@ -169,14 +130,14 @@ module bank_store_group (
 
   clock_gate u_gate_slot_0 (
     .clk         (clk_fr),
-    .enable      (accept & ~load_slot),
+    .enable      (load_valid & ~load_slot),
     .test_enable (scan_en),
     .gclk        (load_clock[0])
   );
 
   clock_gate u_gate_slot_1 (
     .clk         (clk_fr),
-    .enable      (accept & load_slot),
+    .enable      (load_valid & load_slot),
     .test_enable (scan_en),
     .gclk        (load_clock[1])
   );

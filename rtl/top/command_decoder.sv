@@ -16,12 +16,15 @@ module command_decoder (
   output logic [9:0]        wr_line,
   output logic [511:0]      wr_data,
   output logic [5:0]        wr_rstamp,
+  input  logic [3:0][3:0]   wr_credit,
+  output logic              credit_error,
   output logic [15:0]       cfg_refresh_interval,
   output logic [7:0]        cfg_refresh_stall
 );
 
   logic [15:0][7:0] bank_latency;
   logic [15:0][3:0] wr_arrived;
+  logic [3:0][3:0]  wr_forwarded;
 
   // frame fields
   logic [3:0]       read_valid;
@@ -31,6 +34,7 @@ module command_decoder (
   logic             write_valid;
   logic [9:0]       write_line;
   logic [3:0]       write_bank;
+  logic [1:0]       write_group;
   logic             config_valid;
   logic [7:0]       config_address;
   logic [15:0]      config_data;
@@ -45,9 +49,25 @@ module command_decoder (
     write_valid = fr_valid & fr_frame[22];
     write_line = fr_frame[335:326];
     write_bank = write_line[3:0];
+    write_group = write_line[1:0];
     config_valid = fr_valid & fr_frame[23];
     config_address = fr_frame[359:352];
     config_data = fr_frame[375:360];
+  end
+
+  // Write credits per group. wr_credit trails the buffer by a cycle, so a write in the
+  // cycle that a credit returns is dropped as well, which a host within its credits never
+  // meets. A dropped write stays out of wr_arrived, so no read waits for it.
+  logic [3:0]       buffer_full;
+  logic             write_accept;
+  logic             write_over_credit;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      buffer_full[g] = wr_forwarded[g] - wr_credit[g] == 4'd2;
+    end
+    write_accept = write_valid & ~buffer_full[write_group];
+    write_over_credit = write_valid & buffer_full[write_group];
   end
 
   // reads per bank in this frame
@@ -85,19 +105,26 @@ module command_decoder (
       wr_valid <= 1'b0;
       rd_arrived <= '0;
       wr_arrived <= '0;
+      wr_forwarded <= '0;
+      credit_error <= 1'b0;
       bank_latency <= '0;
       cfg_refresh_interval <= '0;
       cfg_refresh_stall <= '0;
     end else begin
       rd_valid <= read_valid;
-      wr_valid <= write_valid;
+      wr_valid <= write_accept;
 
       for (int b = 0; b < 16; b++) begin
         rd_arrived[b] <= rd_arrived[b] + {3'd0, reads_to_bank[b]};
       end
 
-      if (write_valid) begin
+      if (write_accept) begin
         wr_arrived[write_bank] <= wr_arrived[write_bank] + 4'd1;
+        wr_forwarded[write_group] <= wr_forwarded[write_group] + 4'd1;
+      end
+
+      if (write_over_credit) begin
+        credit_error <= 1'b1;
       end
 
       if (config_valid) begin

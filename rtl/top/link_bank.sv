@@ -289,6 +289,8 @@ module link_bank (
   logic [9:0]        wr_line;
   logic [511:0]      wr_data;
   logic [5:0]        wr_rstamp;
+  logic [3:0][3:0]   wr_credit;
+  logic              write_credit_error;
   logic [15:0]       cfg_refresh_interval;
   logic [7:0]        cfg_refresh_stall;
 
@@ -308,6 +310,8 @@ module link_bank (
     .wr_line              (wr_line),
     .wr_data              (wr_data),
     .wr_rstamp            (wr_rstamp),
+    .wr_credit            (wr_credit),
+    .credit_error         (write_credit_error),
     .cfg_refresh_interval (cfg_refresh_interval),
     .cfg_refresh_stall    (cfg_refresh_stall)
   );
@@ -358,28 +362,25 @@ module link_bank (
   );
 
   // bank store
-  logic [3:0][3:0]   wr_credit;
-  logic              write_credit_error;
   logic [3:0][511:0] cap_line;
 
   bank_store u_bank_store (
-    .clk_fr       (clk_fr),
-    .rst_fr_n     (rst_fr_sync_n),
-    .scan_en      (scan_en),
-    .frame_time   (frame_time),
-    .wr_valid     (wr_valid),
-    .wr_line      (wr_line),
-    .wr_data      (wr_data),
-    .wr_rstamp    (wr_rstamp),
-    .rd_arrived   (rd_arrived),
-    .rd_issued    (rd_issued),
-    .iss_valid    (iss_valid),
-    .iss_addr     (iss_addr),
-    .wr_done      (wr_done),
-    .wr_backlog   (wr_backlog),
-    .wr_credit    (wr_credit),
-    .credit_error (write_credit_error),
-    .cap_line     (cap_line)
+    .clk_fr     (clk_fr),
+    .rst_fr_n   (rst_fr_sync_n),
+    .scan_en    (scan_en),
+    .frame_time (frame_time),
+    .wr_valid   (wr_valid),
+    .wr_line    (wr_line),
+    .wr_data    (wr_data),
+    .wr_rstamp  (wr_rstamp),
+    .rd_arrived (rd_arrived),
+    .rd_issued  (rd_issued),
+    .iss_valid  (iss_valid),
+    .iss_addr   (iss_addr),
+    .wr_done    (wr_done),
+    .wr_backlog (wr_backlog),
+    .wr_credit  (wr_credit),
+    .cap_line   (cap_line)
   );
 
   // response builder and replay ring

@@ -16,8 +16,9 @@ The lane partition is signed off: its full sign-off run gives SIGNOFF PASS (reco
 `runs/lane_signoff.rst`). The top level is not signed off. It is routed to GDS with no
 overflow and no DRC violations after detailed routing, and its sign-off timing meets setup in
 both modes and functional hold, but fails shift-mode hold and slew on scan_en
-(`runs/top_first_route.rst`). The bench's errors run fails on the RTL: a write dropped over
-credit is counted by the read ordering counters. The RTL is not frozen, and mutants stay open until that run passes. `make signoff` still
+(`runs/top_first_route.rst`). The command decoder now drops writes over credit before they
+reach the read ordering counters, which the errors run had shown. The routed top is one RTL
+change behind this. The RTL is not frozen. `make signoff` still
 names the flat timing and clock checks, which are not written yet, so it stops there. Open items, each with
 its figure, are in `signoff/pending`. The top's figures come from commit 999dc69.
 
@@ -26,8 +27,8 @@ its figure, are in `signoff/pending`. The top's figures come from commit 999dc69
 | Read latency, max | 46,000 ps | 35,000 ps (RTL) | bench `test=latency` |
 | Read latency, spread | 0 ps | 0 ps (RTL) | bench `test=latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | bench `test=workload` |
-| Coverage, lines and branches | 90% | 99.8% and 99.6% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | open: cannot run while the errors run fails (27 of 30, 18 of 20 before the errors run was added) | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.5% and 99.2% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 | Lane: setup slack at SS | 0 ps | +68 ps | lane sign-off |
 | Lane: hold slack at FF | 0 ps | +13.6 ps | lane sign-off |
 | Lane: static IR drop | 1% | 0.22% | lane sign-off |
