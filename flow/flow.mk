@@ -402,26 +402,49 @@ top_backend_environment = $(top_environment) \
     LIB_FILES_FF="$(call kit_libs,$(TOP_VT),FF) $(call top_clock_lib,FF) $(TOP_LANE_LIB_FF) $(TOP_MACRO_LIBS)" \
     DONT_USE_CELLS="$(DONT_USE_CELLS) *_ASAP7_75t_SL"
 
-top_cts_environment = $(top_backend_environment) CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_ROUTING_LAYERS) \
+# As in the lane, the back end leaves scan_en free in functional mode, so that it gets its port
+# buffer and a buffer tree within the slew limits, and hold repair covers its paths. Its setup
+# is left to shift mode, whose clock is stopped while scan_en changes; across the top its tree
+# takes longer than the functional period leaves.
+TOP_FLOW_SDC = $(TOP_BUILD)/flow.sdc
+$(TOP_FLOW_SDC): $(TOP_SDC) flow/flow.mk
+	@mkdir -p $(@D)
+	@grep -v '^set_case_analysis .*scan_en' $< > $@
+	@echo 'set_false_path -setup -from [get_ports scan_en]' >> $@
+
+top_cts_environment = $(top_backend_environment) SDC_FILE=$(TOP_FLOW_SDC) PORT_BUFFER=BUFx4_ASAP7_75t_R CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_ROUTING_LAYERS) \
     CLOCK_CELL_LEF=$(TOP_CLOCK_LEF) \
     CLOCK_BUFFERS="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
     CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_TRUNK_STEP=60 \
     CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_SL CLOCK_DIVIDER_FLOP=SDFHx4_ASAP7_75t_L \
+    CLOCK_SOURCE_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_MUX_CELL=AO22x2_ASAP7_75t_L \
     CLOCK_MAX_SKEW=40 CLOCK_CLUSTER_SIZE=30 CLOCK_GATE_REACH=50 SETUP_MARGIN=30 HOLD_MARGIN=15
 TOP_CLOCK_SCRIPTS = flow/link_bank/clock_report.tcl
 
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(TOP_LANE_LIB_SS) $(TOP_LANE_LIB_FF) flow/link_bank/clock.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(TOP_FLOW_SDC) $(TOP_LANE_LIB_SS) $(TOP_LANE_LIB_FF) flow/link_bank/clock.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
 	$(call content_stamp,$(top_cts_environment))
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	@echo "link_bank: clock tree"
 	@$(top_cts_environment) $(call run_layout,flow/link_bank/clock.tcl,$(TOP_BUILD)/cts.log)
 	@$(call check_layout_log,$(TOP_BUILD)/cts.log)
 
-top_route_environment = $(top_backend_environment) CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_ROUTING_LAYERS) \
-    ROUTING_ADJUSTMENT=0.15 SETUP_MARGIN=20 HOLD_MARGIN=15
-top_finish_environment = $(top_backend_environment) FILL_CELLS="$(TOP_FILL_CELLS)"
+# Shift mode has its own hold checks between the trees, which the functional constraints
+# don't see, so its hold is repaired in a step of its own behind the trees.
+TOP_SHIFT_SDC = constraints/link_bank/shift.sdc
+top_shift_environment = $(top_backend_environment) SDC_FILE=$(TOP_SHIFT_SDC) HOLD_MARGIN=15
 
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb flow/link_bank/route.tcl flow/link_bank/route_areas.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
+$(TOP_BUILD)/shift_hold.stamp: $(TOP_BUILD)/cts.odb $(TOP_SHIFT_SDC) flow/link_bank/shift_hold.tcl $(TOP_COMMON) FORCE
+	$(call content_stamp,$(top_shift_environment))
+$(TOP_BUILD)/shift_hold.odb: $(TOP_BUILD)/shift_hold.stamp
+	@echo "link_bank: shift-mode hold"
+	@$(top_shift_environment) $(call run_layout,flow/link_bank/shift_hold.tcl,$(TOP_BUILD)/shift_hold.log)
+	@$(call check_layout_log,$(TOP_BUILD)/shift_hold.log)
+
+top_route_environment = $(top_backend_environment) SDC_FILE=$(TOP_FLOW_SDC) CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_ROUTING_LAYERS) \
+    ROUTING_ADJUSTMENT=0.15 SETUP_MARGIN=20 HOLD_MARGIN=15
+top_finish_environment = $(top_backend_environment) SDC_FILE=$(TOP_FLOW_SDC) FILL_CELLS="$(TOP_FILL_CELLS)"
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/shift_hold.odb $(TOP_FLOW_SDC) flow/link_bank/route.tcl flow/link_bank/route_areas.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
 	$(call content_stamp,$(top_route_environment))
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	@echo "link_bank: route"
@@ -429,7 +452,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	@$(call check_layout_log,$(TOP_BUILD)/route.log)
 
 # fill, final database and DEF, netlist and parasitics
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb flow/link_bank/finish.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb $(TOP_FLOW_SDC) flow/link_bank/finish.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
 	$(call content_stamp,$(top_finish_environment))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 	@echo "link_bank: fill and final database"
@@ -456,7 +479,8 @@ $(TOP_BUILD)/link_bank.png: $(TOP_BUILD)/final.odb flow/link_bank/routed_picture
 # The congestion report shares the table of areas with the route.
 $(TOP_BUILD)/congestion.txt: flow/link_bank/route_areas.tcl
 
-.PHONY: link_bank-cts link_bank-route link_bank-final
+.PHONY: link_bank-cts link_bank-shift-hold link_bank-route link_bank-final
 link_bank-cts: $(TOP_BUILD)/cts.odb
+link_bank-shift-hold: $(TOP_BUILD)/shift_hold.odb
 link_bank-route: $(TOP_BUILD)/route.odb
 link_bank-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/link_bank.png

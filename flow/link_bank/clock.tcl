@@ -8,6 +8,18 @@ read_lef $::env(CLOCK_CELL_LEF)
 
 set block [ord::get_db_block]
 
+# port buffers
+# Placement gives no buffer to an input that its constraints hold constant (scan_en).
+foreach port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} continue
+    if {[get_name $port] in {scan_clk scan_mode}} continue
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+        -buffer_name [$net getName]_port -net_name [$net getName]_port
+    puts "clock: port buffer on [get_name $port]"
+}
+
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # The platform's clock wire value (51 ohm/um) is that of M2. The trees run on M4 and up,
@@ -111,6 +123,19 @@ foreach clock {clk_fr clk_q} {
 
 set root_net [[[lindex [dict get $root clk_fr] 0] findITerm CLK] getNet]
 set root_multiplexer [driver $root_net]
+
+# The divided clocks' source buffers and the three multiplexers stand in every tree's
+# insertion delay as well, so they get the strongest cells that serve.
+proc resize_kept {inst master} {
+    unset_dont_touch [$inst getName]
+    replace_cell [$inst getName] $master
+    set_dont_touch [$inst getName]
+}
+foreach clock {clk_fr clk_q} {
+    resize_kept [lindex [dict get $root $clock] end-1] $::env(CLOCK_SOURCE_BUFFER)
+    resize_kept [lindex [dict get $root $clock] end] $::env(CLOCK_MUX_CELL)
+}
+resize_kept $root_multiplexer $::env(CLOCK_MUX_CELL)
 
 set net $root_net
 set matched_delay {}
@@ -350,6 +375,10 @@ if {[llength $matching]} {
 set means [tree_means]
 puts "clock: [llength $matching] delay buffers at the roots, mean arrivals at the slow corner: $means"
 report_clock_figures $::env(REPORT_DIR)/cts_tree.clocks.txt
+if {[info exists ::env(CLOCK_STOP)] && $::env(CLOCK_STOP) eq "tree"} {
+    write_db $::env(BUILD_DIR)/cts_tree.odb
+    exit
+}
 
 # shift mode
 # scan_clk reaches the clk_ln tree through the root multiplexer, the matched delay and the

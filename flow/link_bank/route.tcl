@@ -3,7 +3,7 @@ source flow/link_bank/clock_report.tcl
 source flow/link_bank/route_areas.tcl
 
 set ::clock_tree_built 1
-read_stage cts
+read_stage shift_hold
 set_propagated_clock [all_clocks]
 
 # Signals and clocks stay on M2 to M7; M8 and M9 carry only the grid.
