@@ -144,4 +144,110 @@ netlist-latency-bad: $(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
 .PHONY: checks checks-bad
 checks: scan-shift reset-x slvt-share netlist-latency
-checks-bad: scan-shift-bad reset-x-bad slvt-share-bad netlist-latency-bad
+checks-bad: scan-shift-bad reset-x-bad slvt-share-bad netlist-latency-bad flat-timing-bad clock-figures-bad transmit-budget-bad
+
+# transmit words against the clock at the clk_ln pin
+BUDGET_BUILD = $(CHECKS_BUILD)/transmit_budget
+CHECK_TOP_DB ?= $(TOP_BUILD)/final.odb
+CHECK_TOP_SPEF ?= $(TOP_BUILD)/final_ss.spef
+
+# $(call transmit_budget,FOLDER,SDC)
+define transmit_budget
+@mkdir -p $(1)
+@$(top_finish_environment) BUDGET_DB=$(CHECK_TOP_DB) BUDGET_SPEF=$(CHECK_TOP_SPEF) BUDGET_SDC=$(2) \
+    BUDGET_REPORT=$(1)/paths.txt $(LAYPNR) -threads $(THREADS) -no_splash -exit checks/transmit_budget.tcl > $(1)/run.log 2>&1; \
+    status=$$?; grep -E '^transmit|^TRANSMIT|Error' $(1)/run.log; test $$status -eq 0 && grep -q '^TRANSMIT BUDGET PASS' $(1)/run.log
+endef
+
+.PHONY: transmit-budget transmit-budget-bad
+transmit-budget: $(CHECK_TOP_DB) $(CHECK_TOP_SPEF)
+	$(call transmit_budget,$(BUDGET_BUILD),$(TOP_SDC))
+
+# The check must fail with the output delay at 990 of the 1000 ps.
+transmit-budget-bad: $(CHECK_TOP_DB) $(CHECK_TOP_SPEF)
+	@if $(call transmit_budget,$(BUDGET_BUILD)_bad,tests/cases/transmit_budget/late_output.sdc); then \
+	    echo "the check passed a transmit budget of 10 ps"; exit 1; fi
+
+# flat timing of the top with the lane netlist and parasitics in every copy
+# A % in a parasitics or constraints name stands for the corner or the mode.
+FLAT_BUILD = $(CHECKS_BUILD)/flat_timing
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/final_%.spef
+FLAT_LANE_NETLIST ?= $(LANE_VIEWS)/lane.v
+FLAT_LANE_SPEF ?= $(LANE_VIEWS)/lane_%.spef
+FLAT_SDC ?= constraints/link_bank/%.sdc
+FLAT_MODES = func shift
+FLAT_CORNERS = ss ff
+
+flat_upper = $(subst s,S,$(subst f,F,$(1)))
+flat_libs = $(call kit_libs,$(sort $(TOP_VT) $(LANE_VT)),$(call flat_upper,$(1))) \
+    $(call top_clock_lib,$(call flat_upper,$(1))) $(TOP_MACRO_LIBS)
+
+# $(call flat_environment,MODE,CORNER,EXTRA_SDC,LANE_NETLIST,LANE_SPEF), the last three optional
+flat_environment = DESIGN_TOP=link_bank DESIGN_PARTITION=lane FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+    FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC="$(subst %,$(1),$(FLAT_SDC)) $(3)" \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) \
+    FLAT_PARTITION_NETLIST=$(or $(4),$(FLAT_LANE_NETLIST)) FLAT_PARTITION_SPEF=$(or $(5),$(subst %,$(2),$(FLAT_LANE_SPEF)))
+
+# $(call flat_timing,LOG,MODE,CORNER,EXTRA_SDC,LANE_NETLIST,LANE_SPEF)
+flat_timing = $(call flat_environment,$(2),$(3),$(4),$(5),$(6)) FLAT_REPORT=$(basename $(1)).txt \
+    $(call run_layout,checks/flat_timing.tcl,$(1))
+
+# $(call expect_failure,RUN,LOG,REASON,MESSAGE): the run must fail, and for the reason given
+expect_failure = if ($(1)) > /dev/null; then grep -E '^(flat|clock) ' $(2); echo "$(4)"; exit 1; fi; \
+    grep -E '^(flat|clock) .*(FAIL|problem)|missing input' $(2); \
+    grep -qE '$(3)' $(2) || { echo "$(2): failed, but not on $(3)"; exit 1; }
+
+FLAT_TIMING_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+.PHONY: flat-timing flat-timing-bad $(FLAT_TIMING_RUNS)
+flat-timing: $(FLAT_TIMING_RUNS)
+
+$(FLAT_TIMING_RUNS): flat-timing-%:
+	@mkdir -p $(FLAT_BUILD)
+	@$(call flat_timing,$(FLAT_BUILD)/$(subst -,_,$*).log,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+	@$(call check_layout_log,$(FLAT_BUILD)/$(subst -,_,$*).log)
+	@grep '^flat' $(FLAT_BUILD)/$(subst -,_,$*).log
+
+# The check must fail with clk_ln at 800 ps, with the lane's clk_ln root net left without
+# parasitics, and without the lane netlist.
+FLAT_BAD = $(FLAT_BUILD)/bad
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD)
+	@$(call expect_failure,$(call flat_timing,$(FLAT_BAD)/short_period.log,func,ss,tests/cases/flat_timing/short_period.sdc), \
+	    $(FLAT_BAD)/short_period.log,setup slack -,the check passed clk_ln at 800 ps)
+	@awk -f tests/cases/flat_timing/drop_net.awk $(subst %,ss,$(FLAT_LANE_SPEF)) > $(FLAT_BAD)/lane_ss.spef
+	@$(call expect_failure,$(call flat_timing,$(FLAT_BAD)/dropped_net.log,func,ss,,,$(FLAT_BAD)/lane_ss.spef), \
+	    $(FLAT_BAD)/dropped_net.log,drivers lack parasitics,the check passed a net without parasitics)
+	@$(call expect_failure,$(call flat_timing,$(FLAT_BAD)/no_netlist.log,func,ss,,$(FLAT_BAD)/missing_lane.v), \
+	    $(FLAT_BAD)/no_netlist.log,missing input,the check passed without the lane netlist)
+
+# clock arrivals in functional mode, with the lane flops in their trees
+# Limits in ps: mean insertion per clock, skew within a clock, and skew between the clocks
+# at every register pair that a path joins.
+CLOCK_FIGURES_BUILD = $(CHECKS_BUILD)/clock_figures
+CLOCK_INSERTION_LIMITS = clk_ln 600 clk_fr 715 clk_q 715
+CLOCK_SKEW_LIMIT = 100
+CLOCK_CROSSING_LIMIT = 100
+
+# $(call clock_figures,LOG,CORNER,EXTRA_SDC)
+clock_figures = $(call flat_environment,func,$(2),$(3)) CLOCK_REPORT=$(basename $(1)).txt \
+    CLOCK_INSERTION_LIMITS="$(CLOCK_INSERTION_LIMITS)" CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+    CLOCK_CROSSING_LIMIT=$(CLOCK_CROSSING_LIMIT) $(call run_layout,checks/clock_figures.tcl,$(1))
+
+CLOCK_FIGURES_RUNS = $(addprefix clock-figures-,$(FLAT_CORNERS))
+
+.PHONY: clock-figures clock-figures-bad $(CLOCK_FIGURES_RUNS)
+clock-figures: $(CLOCK_FIGURES_RUNS)
+
+$(CLOCK_FIGURES_RUNS): clock-figures-%:
+	@mkdir -p $(CLOCK_FIGURES_BUILD)
+	@$(call clock_figures,$(CLOCK_FIGURES_BUILD)/$*.log,$*)
+	@$(call check_layout_log,$(CLOCK_FIGURES_BUILD)/$*.log)
+	@grep -E '^(flat|clock)' $(CLOCK_FIGURES_BUILD)/$*.log
+
+# The check must fail on the skew of clk_ln with the tree of lane 3 held at 900 ps.
+clock-figures-bad:
+	@mkdir -p $(CLOCK_FIGURES_BUILD)/bad
+	@$(call expect_failure,$(call clock_figures,$(CLOCK_FIGURES_BUILD)/bad/late_lane.log,ss,tests/cases/clock_figures/late_lane.sdc), \
+	    $(CLOCK_FIGURES_BUILD)/bad/late_lane.log,clk_ln skew [0-9.]+ ps over,the check passed lane 3 with its clk_ln tree at 900 ps)
