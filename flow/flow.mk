@@ -295,32 +295,44 @@ $(LANE_FLOW_SDC): $(LANE_SDC)
 	@mkdir -p $(@D)
 	@grep -v '^set_case_analysis .*scan_en' $< > $@
 
+# At the top, clk_ln and clk_fr part at the clock root, some 500 ps ahead of the lane's pins
+# at SS, and the derates on those two paths narrow every hold window between them. Flat
+# timing lost 25 to 36 ps on the lane's crossings against the lane alone, so the repairs
+# inside the lane take 40 ps more hold uncertainty between the two clocks. The timing views
+# keep the plain constraints.
+LANE_REPAIR_SDC = $(LANE_BUILD)/repair.sdc
+$(LANE_REPAIR_SDC): $(LANE_FLOW_SDC) flow/flow.mk
+	@cp $< $@
+	@echo 'set_clock_uncertainty -hold 50 -from [get_clocks clk_ln] -to [get_clocks clk_fr]' >> $@
+	@echo 'set_clock_uncertainty -hold 50 -from [get_clocks clk_fr] -to [get_clocks clk_ln]' >> $@
+
 # The tree aims at 63 ps of clock slew at the slow corner (load ratio 1.0), under 40 ps at the
-# typical one. The hold margin of 15 ps covers the few ps that the lane loses in flat timing.
-lane_cts_environment = $(lane_environment) SDC_FILE=$(LANE_FLOW_SDC) CLOCK_ROUTING_LAYERS=$(LANE_CLOCK_ROUTING_LAYERS) \
+# typical one. The hold margin of 15 ps covers the few ps that the lane loses in flat timing
+# within one clock.
+lane_cts_environment = $(lane_environment) SDC_FILE=$(LANE_REPAIR_SDC) CLOCK_ROUTING_LAYERS=$(LANE_CLOCK_ROUTING_LAYERS) \
     CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
     CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
     CLOCK_MAX_SKEW=20 CLOCK_CLUSTER_SIZE=40 CLOCK_LOAD_RATIO=1.0 SETUP_MARGIN=30 HOLD_MARGIN=15 \
     PORT_BUFFER=BUFx4_ASAP7_75t_R
-lane_route_environment = $(lane_environment) SDC_FILE=$(LANE_FLOW_SDC) CLOCK_ROUTING_LAYERS=$(LANE_CLOCK_ROUTING_LAYERS) \
+lane_route_environment = $(lane_environment) SDC_FILE=$(LANE_REPAIR_SDC) CLOCK_ROUTING_LAYERS=$(LANE_CLOCK_ROUTING_LAYERS) \
     ROUTING_ADJUSTMENT=0.2 SETUP_MARGIN=20 HOLD_MARGIN=15
-lane_finish_environment = $(lane_environment) SDC_FILE=$(LANE_FLOW_SDC) FILL_CELLS="$(LANE_FILL_CELLS)"
+lane_finish_environment = $(lane_environment) SDC_FILE=$(LANE_REPAIR_SDC) FILL_CELLS="$(LANE_FILL_CELLS)"
 
-$(LANE_BUILD)/cts.stamp: $(LANE_BUILD)/place.odb $(LANE_FLOW_SDC) flow/lane/clock.tcl $(LANE_COMMON) FORCE
+$(LANE_BUILD)/cts.stamp: $(LANE_BUILD)/place.odb $(LANE_REPAIR_SDC) flow/lane/clock.tcl $(LANE_COMMON) FORCE
 	$(call content_stamp,$(lane_cts_environment))
 $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.stamp
 	@echo "lane: clock tree"
 	@$(lane_cts_environment) $(call run_layout,flow/lane/clock.tcl,$(LANE_BUILD)/cts.log)
 	@$(call check_layout_log,$(LANE_BUILD)/cts.log)
 
-$(LANE_BUILD)/route.stamp: $(LANE_BUILD)/cts.odb $(LANE_FLOW_SDC) flow/lane/route.tcl $(LANE_COMMON) FORCE
+$(LANE_BUILD)/route.stamp: $(LANE_BUILD)/cts.odb $(LANE_REPAIR_SDC) flow/lane/route.tcl $(LANE_COMMON) FORCE
 	$(call content_stamp,$(lane_route_environment))
 $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.stamp
 	@echo "lane: route"
 	@$(lane_route_environment) $(call run_layout,flow/lane/route.tcl,$(LANE_BUILD)/route.log)
 	@$(call check_layout_log,$(LANE_BUILD)/route.log)
 
-$(LANE_BUILD)/final.stamp: $(LANE_BUILD)/route.odb $(LANE_FLOW_SDC) flow/lane/finish.tcl $(LANE_COMMON) FORCE
+$(LANE_BUILD)/final.stamp: $(LANE_BUILD)/route.odb $(LANE_REPAIR_SDC) flow/lane/finish.tcl $(LANE_COMMON) FORCE
 	$(call content_stamp,$(lane_finish_environment))
 $(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.stamp
 	@echo "lane: fill and final database"
@@ -386,12 +398,14 @@ lane-views: $(LANE_VIEW_FILES)
 TOP_CLOCK_ROUTING_LAYERS = M4-M7
 TOP_FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-# The clock trees' buffers are SLVT, which took some 90 ps off the insertion delay of every
-# clock at about 1% of the cells. Only the buffer library is read, and the data paths keep
-# to RVT and LVT.
+# The clock trees' buffers and inverters are SLVT, which took some 90 ps off the insertion
+# delay of every clock at about 1% of the cells, and the divider flops and root multiplexers
+# another 10 to 15 ps. Only those libraries are read, and the data paths keep to RVT and LVT.
 TOP_CLOCK_VT = SLVT
 TOP_CLOCK_LEF = $(call kit_lefs,$(TOP_CLOCK_VT))
-top_clock_lib = $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(TOP_CLOCK_VT)_$(1)_nldm_220122.lib.gz
+# The divider flops and the clock multiplexers at the root take the same flavour.
+top_clock_lib = $(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,INVBUF_$(TOP_CLOCK_VT)_$(1)_nldm_220122.lib.gz \
+    SEQ_$(TOP_CLOCK_VT)_$(1)_nldm_220123.lib AO_$(TOP_CLOCK_VT)_$(1)_nldm_211120.lib.gz)
 # From the clock tree on, the lanes are timed by the views of the routed lane, whose clock
 # tree path delays the top's trees are balanced against.
 TOP_LANE_LIB_SS = $(LANE_VIEWS)/lane_ss.lib
@@ -412,12 +426,14 @@ $(TOP_FLOW_SDC): $(TOP_SDC) flow/flow.mk
 	@grep -v '^set_case_analysis .*scan_en' $< > $@
 	@echo 'set_false_path -setup -from [get_ports scan_en]' >> $@
 
-top_cts_environment = $(top_backend_environment) SDC_FILE=$(TOP_FLOW_SDC) PORT_BUFFER=BUFx4_ASAP7_75t_R CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_ROUTING_LAYERS) \
+top_cts_environment = $(top_backend_environment) SDC_FILE=$(TOP_FLOW_SDC) PORT_BUFFER=BUFx4_ASAP7_75t_R \
+    SCAN_OUT_PORT_BUFFER=BUFx6f_ASAP7_75t_R CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_ROUTING_LAYERS) \
     CLOCK_CELL_LEF=$(TOP_CLOCK_LEF) \
-    CLOCK_BUFFERS="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
+    CLOCK_BUFFERS="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
+        INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL" \
     CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_TRUNK_STEP=60 \
-    CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_SL CLOCK_DIVIDER_FLOP=SDFHx4_ASAP7_75t_L \
-    CLOCK_SOURCE_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_MUX_CELL=AO22x2_ASAP7_75t_L \
+    CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_SL CLOCK_DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL \
+    CLOCK_SOURCE_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_MUX_CELL=AO22x2_ASAP7_75t_SL \
     CLOCK_MAX_SKEW=40 CLOCK_CLUSTER_SIZE=30 CLOCK_GATE_REACH=50 SETUP_MARGIN=30 HOLD_MARGIN=15
 TOP_CLOCK_SCRIPTS = flow/link_bank/clock_report.tcl
 

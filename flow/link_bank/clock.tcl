@@ -88,6 +88,13 @@ proc port_buffer {name} {
     return [[lindex $loads 0] getInst]
 }
 
+# The scan outputs run from the chain ends across the top to the north edge, behind the hold
+# buffers of shift mode, and the repairs leave port buffers as they are.
+foreach port [get_ports scan_out*] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    replace_cell [[driver $net] getName] $::env(SCAN_OUT_PORT_BUFFER)
+}
+
 # clock root
 # Traced from the divided clocks' buffers: the divider flops, the multiplexer of the lane
 # clock ahead of them, and the matched delay behind it, which ends on the clk_ln tree.
