@@ -160,11 +160,11 @@ define transmit_budget
 endef
 
 .PHONY: transmit-budget transmit-budget-bad
-transmit-budget: $(CHECK_TOP_DB) $(CHECK_TOP_SPEF)
+transmit-budget:
 	$(call transmit_budget,$(BUDGET_BUILD),$(TOP_SDC))
 
 # The check must fail with the output delay at 990 of the 1000 ps.
-transmit-budget-bad: $(CHECK_TOP_DB) $(CHECK_TOP_SPEF)
+transmit-budget-bad:
 	@if $(call transmit_budget,$(BUDGET_BUILD)_bad,tests/cases/transmit_budget/late_output.sdc); then \
 	    echo "the check passed a transmit budget of 10 ps"; exit 1; fi
 

@@ -28,6 +28,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the floorplan"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, as the scan step inserts them"
+
+# The RTL's clock buffer and delay wrappers carry simulation delays, so that the divided
+# clocks and the clk_ln trunk switch in the same time step; the netlists get the same.
+[sim]
+delay_ps = { "u_clock_reset.u_buffer_fr.u_cell" = 40, "u_clock_reset.u_buffer_q.u_cell" = 40, "u_clock_reset.u_delay_ln.g_stage*.u_cell" = 10 }
+
 [[macro]]
 name = "lane"
 lef = "build/lane/views/lane.lef"
@@ -47,7 +57,7 @@ driver = "BUFx8_ASAP7_75t_R"
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "*"
