@@ -297,14 +297,14 @@ $(LANE_FLOW_SDC): $(LANE_SDC)
 
 # At the top, clk_ln and clk_fr part at the clock root, some 500 ps ahead of the lane's pins
 # at SS, and the derates on those two paths narrow every hold window between them. Flat
-# timing lost 25 to 36 ps on the lane's crossings against the lane alone, so the repairs
-# inside the lane take 40 ps more hold uncertainty between the two clocks. The timing views
-# keep the plain constraints.
+# timing lost up to 60 ps on the lane's crossings against the lane alone, in shift mode at
+# FF, so the repairs inside the lane take 60 ps more hold uncertainty between the two clocks.
+# The timing views keep the plain constraints.
 LANE_REPAIR_SDC = $(LANE_BUILD)/repair.sdc
 $(LANE_REPAIR_SDC): $(LANE_FLOW_SDC) flow/flow.mk
 	@cp $< $@
-	@echo 'set_clock_uncertainty -hold 50 -from [get_clocks clk_ln] -to [get_clocks clk_fr]' >> $@
-	@echo 'set_clock_uncertainty -hold 50 -from [get_clocks clk_fr] -to [get_clocks clk_ln]' >> $@
+	@echo 'set_clock_uncertainty -hold 70 -from [get_clocks clk_ln] -to [get_clocks clk_fr]' >> $@
+	@echo 'set_clock_uncertainty -hold 70 -from [get_clocks clk_fr] -to [get_clocks clk_ln]' >> $@
 
 # The tree aims at 63 ps of clock slew at the slow corner (load ratio 1.0), under 40 ps at the
 # typical one. The hold margin of 15 ps covers the few ps that the lane loses in flat timing

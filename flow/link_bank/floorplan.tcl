@@ -249,16 +249,20 @@ for {set index 0} {$index < [llength $lanes] - 1} {incr index} {
 # lanes' east edges, and the clock root with the divider at its middle, beside the lane
 # clock's channel. The transmit retiming registers stand in the strip at the east edge,
 # next to their pins. Other units go where their wires pull them.
-proc unit_region {name box members} {
+proc unit_region {name boxes members} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $micron)}}]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $micron)}}]
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst $members {
         $group addInst $inst
     }
-    puts [format "floorplan: region %s, %d cells, %.1f %.1f to %.1f %.1f" $name [llength $members] {*}$box]
+    foreach box $boxes {
+        puts [format "floorplan: region %s, %d cells, %.1f %.1f to %.1f %.1f" $name [llength $members] {*}$box]
+    }
 }
 
 set units [cell_units $block]
@@ -283,11 +287,16 @@ foreach inst [$block getInsts] {
     }
 }
 set clock_middle [expr {[tcl::mathop::+ {*}$clock_channel] / 2.0}]
-set spine_box [list [expr {$lane_east + $halo}] $core_y0 [expr {$spine_east - $halo}] $core_y1]
-unit_region spine $spine_box [dict get $members spine]
-unit_region clock_root [list [lindex $spine_box 0] [expr {$clock_middle - 10.0}] [lindex $spine_box 2] [expr {$clock_middle + 10.0}]] \
-    [dict get $members clock_root]
-unit_region retime [list [expr {[lindex $pair_x 2] + $pair_width + $halo}] $core_y0 $core_x1 $core_y1] [dict get $members retime]
+# The clock root's region is cut out of the spine's, since the placement checker gives a site
+# that two regions share to one of them only.
+set spine_west [expr {$lane_east + $halo}]
+set spine_east_edge [expr {$spine_east - $halo}]
+set root_south [expr {$clock_middle - 10.0}]
+set root_north [expr {$clock_middle + 10.0}]
+unit_region spine [list [list $spine_west $core_y0 $spine_east_edge $root_south] [list $spine_west $root_north $spine_east_edge $core_y1]] \
+    [dict get $members spine]
+unit_region clock_root [list [list $spine_west $root_south $spine_east_edge $root_north]] [dict get $members clock_root]
+unit_region retime [list [list [expr {[lindex $pair_x 2] + $pair_width + $halo}] $core_y0 $core_x1 $core_y1]] [dict get $members retime]
 
 # pins
 # Receive words enter on the west edge opposite their lane, and the lane clock in the
