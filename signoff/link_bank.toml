@@ -56,7 +56,7 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]

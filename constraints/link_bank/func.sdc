@@ -56,9 +56,9 @@ set_input_delay {*}$lane_clock -min 0 [get_ports {rst_ln_n rst_fr_n rst_q_n}]
 # scan_en is tied low in functional operation, so its fan-out to every scan flop and clock
 # gate is timed only in shift mode.
 set_case_analysis 0 [get_ports scan_en]
-set_input_delay {*}$lane_clock -max 500 [get_ports {scan_in* scan_en}]
+# The chains are loaded and read only while shifting, and their paths cross the top between
+# the north edge and the lanes, so the functional budget outside is 300 ps.
+set_input_delay {*}$lane_clock -max 300 [get_ports {scan_in* scan_en}]
 set_input_delay {*}$lane_clock -min 0 [get_ports {scan_in* scan_en}]
-# The chain ends are read only while shifting. Their paths cross the top to the north edge
-# behind the hold buffers of shift mode, so the functional budget outside is 300 ps.
 set_output_delay {*}$lane_clock -max 300 [get_ports scan_out*]
 set_output_delay {*}$lane_clock -min 0 [get_ports scan_out*]
