@@ -55,3 +55,14 @@ checks found no fault.
 
 Not checked in this run: flat timing of the lane inside the top, which comes with the top's
 routed database.
+
+Sign-off after the crossing hold margin
+---------------------------------------
+
+Flat timing of the top showed that the lane's clk_ln to clk_fr crossings lose up to 60 ps of
+hold against the lane alone, because at the top the two clocks part at the clock root and the
+derates act on both trees (see ``top_clock_closure.rst``). The lane's repairs now take 70 ps of
+hold uncertainty between its two clocks instead of 10, which added about 1,100 hold buffers
+(cell area 2,639 to 2,704 um2, 65% utilization). The full sign-off run on that layout gave
+SIGNOFF PASS with 26 checks, setup +71.2 ps and hold +14.3 ps, in 10 minutes with 4 threads
+(excerpt in ``excerpts/lane_signoff.txt``), and its figures were recorded in ``signoff.csv``.
