@@ -127,10 +127,12 @@ rising at 0, 4 and 8. A finding stays open until the test or run in the last col
      - The transmit ports have 450 ps of output delay. With 600 ps of clk_ln insertion the
        retiming register launches after the data are due at the pin.
      - serious
-     - The port budgets count from the mean clock arrival at the port registers, as the
-       sign-off times them. The clk_ln insertion target at the east retiming registers is
-       derived from the port timing in the plan.
-     - open until clock tree synthesis, top timing at SS and FF
+     - Open. The plan derives the budget: the retiming register must be clocked within about
+       230 ps of the edge at the clk_ln pin, which no tree after the divider gives at this
+       die size. Sign-off counts port budgets from the mean arrival at the registers and
+       passes. Closing it needs the output delay stated against the block's clock, or a clock
+       branch for the retiming registers exempt from the skew limit.
+     - ``transmit-budget`` check, which fails on the routed top
    * - AC-1
      - The plan kept clk_q copies of the bank latency, loaded at the first clk_q edge after
        decode. A configuration packet in frame n and reads of frame n+1, released 2 ns later,

@@ -105,6 +105,39 @@ write slot starts on the clk_fr edge that coincides with a clk_q edge, and the r
 clk_fr edge 2 ns later. A read address is launched on a clk_q edge, the macro reads in the
 following read slot, and the line is captured 4 ns after issue.
 
+Floorplan
+---------
+
+The outline is sized from the first synthesis of the top at 52% utilization, counting the
+lanes and macros with their whole outlines, as a west-to-east rectangle twice as long as high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - top's own cells at synthesis
+     - 8,081 um2
+   * - lanes (8 of 159.354 x 28.62 um) and macros (16)
+     - 71,446 um2
+   * - core needed at 52%
+     - 152,937 um2
+   * - die, with a 2.16 um margin and the height on the 2.16 um step
+     - 561.6 x 280.8 um (157,697 um2)
+   * - core
+     - 557.28 x 276.48 um, 51.6% utilization
+   * - lane column
+     - x 5.18 to 164.54 um, lanes on a 34.56 um pitch, 5.94 um channels
+   * - retiming strip at the east edge
+     - x 551.4 to 559.4 um, 512 registers
+
+The lane pitch is the core's height less one lane, shared over seven gaps and snapped down to
+the 2.16 um step. Eight lanes of 28.62 um then leave 5.94 um between neighbours, well under
+the 12 um channel limit, and a 3 um port strip stays west of the column for the receive
+words' input buffers. The lane corners stand on a 0.432 x 2.16 um step, so that
+their pins and rows fall on the top's M4 and M5 tracks and rows. The 3% static IR drop is
+shared as 1% inside a lane and 2% on the top's grid, since the two drops add.
+
 Clocks and resets
 -----------------
 
@@ -143,6 +176,74 @@ The three reset inputs are synchronous, active low and registered at the north e
 reset clears the divider in its first clk_ln cycle and then lets it run, so every domain sees
 its own clock while in reset. A clk_fr reset also resets the clk_q domain. Each domain reset is
 held for two cycles of its own clock after its input is released.
+
+Clock trees
+~~~~~~~~~~~
+
+The clk_ln pin buffer drives a repeated trunk along the channel between lanes 3 and 4 to the
+clock root at mid height in the spine. The root holds the clk_ln multiplexer, the divider
+flops and the clk_fr and clk_q multiplexers in three rows, with the scan_clk trunk arriving
+from the north edge. The divided clocks start one flop later than clk_ln, so the clk_ln side
+carries a delay matched to the divider: four stages in the RTL and further buffers that the
+flow adds at the root until the three trees' mean arrivals at SS are level. The clock gates of
+the bank store are copied so that no gate serves registers more than 50 um from it, and the
+gated branches are built before the trees above them, which balance against their delay. The
+memories stay on the clk_fr tree while it is built.
+
+The specification's limits are 600 ps of insertion for clk_ln and 715 ps for the divided
+clocks, lane flops included, 100 ps of skew within a clock and 100 ps between the clocks at
+every crossing pair, at SS and FF. The three trees are balanced to one mean, so the clk_ln limit
+binds all three. The table gives the clock path at SS with nominal delays on the top routed
+from commit 6455e55, from the clk_ln pin to a gated clk_fr register near the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ps
+   * - pin buffer and three trunk repeaters, 190 um
+     - 77
+   * - clk_ln multiplexer
+     - 34
+   * - divider flop, inverter, source buffer and clk_fr multiplexer
+     - 127
+   * - clk_fr tree with a clock gate
+     - 309
+   * - total at the register
+     - 547
+
+The clk_ln side matches the divider with 152 ps (119 ps in the RTL stages, 33 ps added by the
+flow) and its own tree takes 278 ps. The divider flops, the root multiplexers and the tree's
+cells are SLVT, and the divider path, 204 ps on the top routed from commit 5e8950a, is now
+161 ps. With inverters allowed in the trees as well, the mean insertion at SS went from 664 ps
+for all three clocks on that layout (the flow's report) to between 528 and 604 ps (clk_ln),
+537 and 602 ps (clk_fr) and 546 and 610 ps (clk_q) by the flat clock figures, over builds
+with the same settings. The tree builder chooses its own levels, and its result moved by up
+to 80 ps with small changes of the netlist, so clk_ln's 600 ps is not held with margin. The longest route from the root is about 420 um, which
+repeaters on M5 cover in about 150 ps, so the tree's depth, not the distance, sets most of
+the rest.
+
+Transmit port budget
+~~~~~~~~~~~~~~~~~~~~
+
+The transmit words have 450 ps of output delay and clk_ln has 30 ps of setup uncertainty, so
+a word must reach its pin 520 ps after the clk_ln edge at the clk_ln pin. Insertion delay to
+the retiming register, its clock-to-output delay, the output buffer and the wire all come out
+of that at SS, each late by the 5% derate. The retiming registers stand in the strip at the
+east edge, about 370 um from the root, and their clock-to-pin path takes about 270 ps on the
+routed top, so the register would have to be clocked within about 225 ps of the pin edge
+instead of the 540 to 770 ps that it gets. The whole clk_ln domain shares that figure through its
+100 ps skew limit, and the divided clocks through the crossing limit, which no tree across
+this die meets after the divider. The routed top misses the budget by 468 ps on every
+transmit pin.
+
+Sign-off counts the port budgets from the mean clock arrival at the registers, so it passes
+the transmit words as long as the link partner samples against a clock that is delayed like
+the block's own. The check ``transmit-budget`` times them against the edge at the pin and
+reports the miss. Closing it needs a change of the specification: either the output delay is
+given against the block's clock at the retiming registers, as a forwarded or deskewed clock
+would give it, or the retiming registers get a clock branch of their own, exempt from the
+skew limit, with the lane-to-retiming paths timed against it.
 
 Read latency
 ------------

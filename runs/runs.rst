@@ -55,7 +55,18 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0 after detailed route
      - 83,933 um2, 54%
 
+   * - `top_clock_closure`_
+     - top, eight layouts
+     - detailed route, flat checks; sign-off timing on the second
+     - met at SS in the flow; flat +71 (SS)
+     - 0
+     - flat +8 (FF); shift met
+     - 49 over the adjusted capacity, none over the tracks
+     - 0 after detailed route
+     - 84,807 um2, 55%
+
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_first_placement: top_first_placement.rst
 .. _lane_signoff: lane_signoff.rst
 .. _top_first_route: top_first_route.rst
+.. _top_clock_closure: top_clock_closure.rst
