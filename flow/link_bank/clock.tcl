@@ -219,6 +219,21 @@ foreach clock {clk_fr clk_q} offset {1.08 -1.08} {
         [expr {$root_x - 4.0}] [expr {$root_y + $offset}]
 }
 
+# A lockup latch ahead of a divider flop in its chain hangs on the root net. Left beside the
+# previous flop of its chain, it drew that net 130 um across the die and broke the clock slew
+# limit, so it joins the root cells.
+set root_group [$block findGroup clock_root]
+foreach iterm [loads $root_net] {
+    set inst [$iterm getInst]
+    if {![regexp {^DLL} [[$inst getMaster] getName]]} continue
+    place_inst -name [$inst getName] -location [list [expr {$root_x - 4.0}] [expr {$root_y - 2.16}]] -status PLACED
+    if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+    }
+    $root_group addInst $inst
+    puts "clock: [$inst getName] moved to the root"
+}
+
 # trunks
 # The lane clock runs from its pin buffer along the channel to the root multiplexer, and
 # the scan clock from its pin buffer on the north edge down the spine, both with repeaters
