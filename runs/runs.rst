@@ -65,8 +65,19 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0 after detailed route
      - 84,807 um2, 55%
 
+   * - `top_signoff`_
+     - top, commit c0ed737
+     - full sign-off, 28 of 29 checks passed
+     - +142.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 12,884 um2 own cells, 157,700 um2 die
+
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_first_placement: top_first_placement.rst
 .. _lane_signoff: lane_signoff.rst
 .. _top_first_route: top_first_route.rst
 .. _top_clock_closure: top_clock_closure.rst
+.. _top_signoff: top_signoff.rst

@@ -8,47 +8,66 @@ upstream lanes on its east edge, with a replay ring for go-back-N recovery. It i
 levels: the `lane` partition, hardened once and placed eight times, and the `link_bank` top with
 its 16 SRAM macros.
 
-![Placed top level: lane column west, spine, data and ring SRAM rows north and south, middle channel](runs/link_bank_place.png)
+![Routed top level: lane column west, spine, data and ring SRAM rows north and south, middle channel](runs/link_bank_route.png)
 
 ## Status
 
-The lane partition is signed off: its full sign-off run gives SIGNOFF PASS (record in
-`runs/lane_signoff.rst`). The top level is not signed off. It is routed to GDS with no
-overflow and no DRC violations after detailed routing, and its sign-off timing meets setup in
-both modes and functional hold, but fails shift-mode hold and slew on scan_en
-(`runs/top_first_route.rst`). The command decoder now drops writes over credit before they
-reach the read ordering counters, which the errors run had shown. The routed top is one RTL
-change behind this. The RTL is not frozen. `make signoff` still
-names the flat timing and clock checks, which are not written yet, so it stops there. Open items, each with
-its figure, are in `signoff/pending`. The top's figures come from commit 999dc69.
+The lane partition is signed off: its full sign-off run gives SIGNOFF PASS with 26 checks,
+on the layout with 70 ps of crossing hold margin (`runs/lane_signoff.rst`). The top level is
+not signed off. Its first full sign-off run, on the layout of commit c0ed737, passed 28 of 29
+checks, among them timing in both modes at three corners, DRC, LVS, IR drop, gate-level
+simulation and equivalence, and failed the clock check on three clock pins over the slew
+limit (`runs/top_signoff.rst`). The cause, a lockup latch on the clock root's net placed
+130 um from the root, is fixed in commit f6d9ec4. On that layout the flow, the flat timing,
+the clock figures and the latch's slew pass, and its full sign-off run has not finished. The
+transmit port budget, timed against the clk_ln edge at its pin, is missed by 440 ps: the
+specification's limits on it, on insertion and on skew cannot all hold on this die (plan,
+transmit port budget). Open items, each with its figure, are in `signoff/pending`. Figures
+of the top below come from commit f6d9ec4 unless a run names another.
+
+RTL freeze: the RTL is frozen at commit 5e8950a, the last change under `rtl/`. Coverage runs in
+CI from the freeze on. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read latency, max | 46,000 ps | 35,000 ps (RTL) | bench `test=latency` |
-| Read latency, spread | 0 ps | 0 ps (RTL) | bench `test=latency` |
+| Read latency, max | 46,000 ps | 35,000 ps (RTL and routed netlists) | bench `test=latency`, `make netlist-latency` |
+| Read latency, spread | 0 ps | 0 ps (RTL and routed netlists) | bench `test=latency`, `make netlist-latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | bench `test=workload` |
 | Coverage, lines and branches | 90% | 99.5% and 99.2% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Lane: setup slack at SS | 0 ps | +68 ps | lane sign-off |
-| Lane: hold slack at FF | 0 ps | +13.6 ps | lane sign-off |
-| Lane: static IR drop | 1% | 0.22% | lane sign-off |
+| Lane: setup and hold slack | 0 ps | +71.2 ps, +14.3 ps | lane sign-off |
+| Lane: static IR drop | 1% | within 1% | lane sign-off |
 | Lane: cells | 42,000 ceiling, 21,000 estimate | 13,294 (deskew depth 15) | lane sign-off |
-| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,741 | top synthesis |
-| Top: setup slack, func and shift | 0 ps | met at SS, TT, FF | top sign-off timing |
-| Top: hold slack, shift | 0 ps | -70 ps SS, -32 ps FF | top sign-off timing |
-| Top: clk_ln insertion at SS | 600 ps | 771 ps mean (flow report) | top clock tree |
-| SLVT share | 32% | 0% | `make slvt-share` |
+| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,291 | top synthesis |
+| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +142.6 ps, +11.0 ps (c0ed737) | top sign-off |
+| Top: static IR drop | 2% | within 2% (c0ed737, estimate) | top sign-off |
+| Top: DRC, LVS | no error beyond a stock block's | clean (c0ed737) | top sign-off |
+| Top: clock-pin slew at TT | 60 ps | 126 ps on 3 pins (c0ed737); 26 ps at SS on that latch now | top sign-off, flow |
+| Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +4 ps | `make flat-timing` |
+| clk_ln insertion at SS | 600 ps | 591.8 ps | `make clock-figures` |
+| clk_fr, clk_q insertion at SS | 715 ps | 565.9 ps, 565.5 ps | `make clock-figures` |
+| Skew within a clock, between clocks | 100 ps | 57.8 ps, 53.6 ps | `make clock-figures` |
+| Transmit words against the clk_ln pin | 520 ps | 960 ps (-440 ps) | `make transmit-budget` |
+| Scan shift, routed netlists | every chain | 8 top chains and the lane's pass | `make scan-shift` |
+| SLVT share | 32% | 0.5% | `make slvt-share` |
+
+Figures marked as estimates rest on the memories' typical-only timing views.
 
 ## Building
 
     make bench                 lock, design and bench checks of the top
     make lane-place            lane through placement
     make link_bank-place       top through placement
+    make THREADS=8 link_bank-final   both levels to GDS (about 10 minutes on 8 threads)
+    make signoff               both levels to GDS, the sign-off command on each, and the own checks
+    make checks-bad            the own checks on their faulty inputs
     make model                 protocol and pipeline models (outside CI)
     make ci                    what CI runs (`bash .ci/run`)
 
 The test command is `make ci`. It needs the installed sign-off command `signoff`, which is the
-project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst).
+project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst). Layout results
+depend on the thread count, which the build stamps record: keep `THREADS=8` for the flow.
 
 ## Contents
 
@@ -57,9 +76,9 @@ project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst)
 | `rtl/` | SystemVerilog RTL: `lane/`, `top/`, wrappers in `lib/`, the package `link_pkg.sv` |
 | `tb/`, `model/` | top-level testbench, unit benches, macro models, reference model, Murphi models |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/` | floorplan, scan, power grid, placement, clock tree and routing scripts of each level |
-| `checks/` | the project's own checks: scan shift, four-state reset, SLVT share, latency on netlists |
-| `signoff/` | sign-off configurations and the locked limits |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, hold and routing scripts of each level |
+| `checks/` | the project's own checks: scan shift, four-state reset, SLVT share, latency on netlists, flat timing, clock figures, transmit budget |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | implementation plan, interface specification, design review, protocol models |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and report excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
