@@ -219,7 +219,10 @@ cells are SLVT, and the divider path, 204 ps on the top routed from commit 5e895
 for all three clocks on that layout (the flow's report) to between 528 and 604 ps (clk_ln),
 537 and 602 ps (clk_fr) and 546 and 610 ps (clk_q) by the flat clock figures, over builds
 with the same settings. The tree builder chooses its own levels, and its result moved by up
-to 80 ps with small changes of the netlist, so clk_ln's 600 ps is not held with margin. The longest route from the root is about 420 um, which
+to 80 ps with small changes of the netlist, so clk_ln's 600 ps is not held with margin. A
+lockup latch that hangs on the root net stands at the root, since one left beside its chain
+drew that net 130 um across the die and slowed the divider flops' clock; the layout of commit
+f6d9ec4 gives 592 ps (clk_ln) and 566 ps (clk_fr and clk_q). The longest route from the root is about 420 um, which
 repeaters on M5 cover in about 150 ps, so the tree's depth, not the distance, sets most of
 the rest.
 
