@@ -74,6 +74,15 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 0
      - 12,884 um2 own cells, 157,700 um2 die
+   * - `top_signoff`_
+     - top, commit f6d9ec4
+     - full sign-off, SIGNOFF PASS
+     - +105.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 12,630 um2 own cells, 157,700 um2 die
 
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_first_placement: top_first_placement.rst

@@ -15,15 +15,15 @@ lane,wire_length_um,102760
 link_bank,bench_read_latency_max_ps,35000
 link_bank,bench_read_latency_spread_ps,0
 link_bank,bench_upstream_lines_per_kframe,1750
-link_bank,cell_area_um2,12884
+link_bank,cell_area_um2,12629.9
 link_bank,core_area_um2,154077
 link_bank,die_area_um2,157697
 link_bank,excepted_endpoints,0
 link_bank,exceptions,5
-link_bank,hold_slack_ns,0.011045
+link_bank,hold_slack_ns,0.007146
 link_bank,period_ns,1
-link_bank,power_mw,175.248
-link_bank,setup_slack_ns,0.142607
+link_bank,power_mw,174.509
+link_bank,setup_slack_ns,0.105365
 link_bank,synth_cells,48291
 link_bank,timed_endpoints,92050
-link_bank,wire_length_um,1.86354e+06
+link_bank,wire_length_um,1.84051e+06

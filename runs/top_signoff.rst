@@ -1,30 +1,43 @@
-Top level, first full sign-off
-==============================
+Top level, full sign-off
+========================
 
 The top routed with the flow of commit c0ed737, on the lane of the same commit, was run
-through the whole sign-off command with 8 threads in 98 minutes (excerpt in
-``excerpts/link_bank_signoff.txt``). 28 checks passed and one failed, so the verdict was
-SIGNOFF FAIL. The figures were recorded in ``signoff.csv``.
+through the whole sign-off command with 8 threads in 98 minutes. 28 checks passed and the
+clock check failed, so the verdict was SIGNOFF FAIL. After the fix below, the layout of
+commit f6d9ec4 was run through the whole command in 100 minutes and gave SIGNOFF PASS with
+29 checks passed (excerpt of both runs in ``excerpts/link_bank_signoff.txt``). The figures of
+the passing run are recorded in ``signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - c0ed737
+     - f6d9ec4
+   * - verdict
+     - FAIL (clocks)
+     - PASS
    * - setup slack, worst of both modes and three corners
      - +142.6 ps
+     - +105.4 ps
    * - hold slack, worst
      - +11.0 ps
+     - +7.1 ps
    * - cells of the top at synthesis
+     - 48,291
      - 48,291
    * - cell area, lanes and memories aside
      - 12,884 um2
+     - 12,630 um2
    * - die
      - 157,700 um2
-   * - power, workload run
-     - 175.3 mW (estimate: typical-only memory views)
+     - 157,700 um2
+   * - power, workload run (estimate: typical-only memory views)
+     - 175.3 mW
+     - 174.5 mW
    * - wire length
      - 1.86 m
+     - 1.84 m
 
 What failed
 -----------
@@ -54,8 +67,12 @@ GDS's metal and vias to the cells' pins, and the lanes were traced to their pins
 on 331 of the die's 1,653 windows. The lanes were timed by their Liberty views; the flat
 timing check covers their inside.
 
-Not yet run
------------
+The second run's notes are the same. Its clock check passed all 16 items.
 
-The whole sign-off run on the layout with the latch at the root was started after this one.
-Its result is not part of this record.
+Not covered by sign-off
+-----------------------
+
+The transmit words timed against the clk_ln edge at its pin miss by 440 ps on the passing
+layout (``make transmit-budget``); sign-off counts port budgets from the mean clock arrival
+and passes them. The miss stays in the pending list, for the reasons in the implementation
+plan.

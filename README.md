@@ -12,18 +12,20 @@ its 16 SRAM macros.
 
 ## Status
 
-The lane partition is signed off: its full sign-off run gives SIGNOFF PASS with 26 checks,
-on the layout with 70 ps of crossing hold margin (`runs/lane_signoff.rst`). The top level is
-not signed off. Its first full sign-off run, on the layout of commit c0ed737, passed 28 of 29
-checks, among them timing in both modes at three corners, DRC, LVS, IR drop, gate-level
-simulation and equivalence, and failed the clock check on three clock pins over the slew
-limit (`runs/top_signoff.rst`). The cause, a lockup latch on the clock root's net placed
-130 um from the root, is fixed in commit f6d9ec4. On that layout the flow, the flat timing,
-the clock figures and the latch's slew pass, and its full sign-off run has not finished. The
-transmit port budget, timed against the clk_ln edge at its pin, is missed by 440 ps: the
-specification's limits on it, on insertion and on skew cannot all hold on this die (plan,
-transmit port budget). Open items, each with its figure, are in `signoff/pending`. Figures
-of the top below come from commit f6d9ec4 unless a run names another.
+The sign-off command passes at both levels. The lane gives SIGNOFF PASS with 26 checks
+(`runs/lane_signoff.rst`), and the top, on the layout of commit f6d9ec4, SIGNOFF PASS with
+29 checks: timing in both modes at SS, TT and FF, clocks, DRC, LVS, IR drop, routing,
+gate-level simulation, equivalence, coverage and mutants (`runs/top_signoff.rst`). The
+design is not signed off as a whole, because one of the project's own checks fails on that
+layout. Flat timing and the clock figures pass there; scan shift, four-state reset, SLVT
+share and latency on the routed netlists passed on the layout of commit 6455e55 and were not
+run again. The failing check: the transmit words,
+timed against the clk_ln edge at its pin rather than the registers' mean clock arrival as
+sign-off times them, miss their budget by 440 ps. The specification's limits on that budget,
+on insertion and on skew cannot all hold on this die (plan, transmit port budget), so it is
+open in `signoff/pending` and needs a decision on the specification. clk_ln's insertion
+(591.8 ps against 600 ps) is met without margin. Figures of the top below come from commit
+f6d9ec4 unless a run names another.
 
 RTL freeze: the RTL is frozen at commit 5e8950a, the last change under `rtl/`. Coverage runs in
 CI from the freeze on. A later RTL change needs a reason from a report, a review or a failing
@@ -31,26 +33,29 @@ test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read latency, max | 46,000 ps | 35,000 ps (RTL and routed netlists) | bench `test=latency`, `make netlist-latency` |
-| Read latency, spread | 0 ps | 0 ps (RTL and routed netlists) | bench `test=latency`, `make netlist-latency` |
+| Read latency, max | 46,000 ps | 35,000 ps (RTL and routed netlists of 6455e55) | bench `test=latency`, `make netlist-latency` |
+| Read latency, spread | 0 ps | 0 ps (RTL and routed netlists of 6455e55) | bench `test=latency`, `make netlist-latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | bench `test=workload` |
 | Coverage, lines and branches | 90% | 99.5% and 99.2% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | lane sign-off |
 | Lane: setup and hold slack | 0 ps | +71.2 ps, +14.3 ps | lane sign-off |
 | Lane: static IR drop | 1% | within 1% | lane sign-off |
 | Lane: cells | 42,000 ceiling, 21,000 estimate | 13,294 (deskew depth 15) | lane sign-off |
-| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,291 | top synthesis |
-| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +142.6 ps, +11.0 ps (c0ed737) | top sign-off |
-| Top: static IR drop | 2% | within 2% (c0ed737, estimate) | top sign-off |
-| Top: DRC, LVS | no error beyond a stock block's | clean (c0ed737) | top sign-off |
-| Top: clock-pin slew at TT | 60 ps | 126 ps on 3 pins (c0ed737); 26 ps at SS on that latch now | top sign-off, flow |
+| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,291, over the ceiling | top synthesis |
+| Top: sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top sign-off |
+| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +105.4 ps, +7.1 ps | top sign-off |
+| Top: static IR drop | 2% | within 2% (estimate) | top sign-off |
+| Top: DRC, LVS | no error beyond a stock block's | clean | top sign-off |
+| Top: clock-pin slew at TT | 60 ps | within | top sign-off |
+| Top: power, workload | none | 174.5 mW (estimate) | top sign-off |
 | Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +4 ps | `make flat-timing` |
 | clk_ln insertion at SS | 600 ps | 591.8 ps | `make clock-figures` |
 | clk_fr, clk_q insertion at SS | 715 ps | 565.9 ps, 565.5 ps | `make clock-figures` |
 | Skew within a clock, between clocks | 100 ps | 57.8 ps, 53.6 ps | `make clock-figures` |
 | Transmit words against the clk_ln pin | 520 ps | 960 ps (-440 ps) | `make transmit-budget` |
-| Scan shift, routed netlists | every chain | 8 top chains and the lane's pass | `make scan-shift` |
-| SLVT share | 32% | 0.5% | `make slvt-share` |
+| Scan shift, routed netlists of 6455e55 | every chain | 8 top chains and the lane's pass | `make scan-shift` |
+| SLVT share, 6455e55 | 32% | 0.5% | `make slvt-share` |
 
 Figures marked as estimates rest on the memories' typical-only timing views.
 
