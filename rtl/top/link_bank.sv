@@ -16,6 +16,22 @@ module link_bank (
   output logic [63:0] tx_data_5,
   output logic [63:0] tx_data_6,
   output logic [63:0] tx_data_7,
+  output logic        rx_clk_0,
+  output logic        rx_clk_1,
+  output logic        rx_clk_2,
+  output logic        rx_clk_3,
+  output logic        rx_clk_4,
+  output logic        rx_clk_5,
+  output logic        rx_clk_6,
+  output logic        rx_clk_7,
+  output logic        tx_clk_0,
+  output logic        tx_clk_1,
+  output logic        tx_clk_2,
+  output logic        tx_clk_3,
+  output logic        tx_clk_4,
+  output logic        tx_clk_5,
+  output logic        tx_clk_6,
+  output logic        tx_clk_7,
   input  logic        rst_ln_n,
   input  logic        rst_fr_n,
   input  logic        rst_q_n,
@@ -434,6 +450,109 @@ module link_bank (
     .ring_room       (ring_room),
     .tx_frame        (tx_frame),
     .tx_last         (tx_last)
+  );
+
+  // forwarded clocks
+  // Each lane's receive and transmit words are timed at the SerDes against a copy of clk_ln
+  // beside their pins. scan_mode holds the copies low, so the SerDes never sees scan_clk.
+  logic forward_enable;
+
+  assign forward_enable = !scan_mode;
+
+  clock_enable u_forward_rx_0 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (rx_clk_0)
+  );
+
+  clock_enable u_forward_rx_1 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (rx_clk_1)
+  );
+
+  clock_enable u_forward_rx_2 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (rx_clk_2)
+  );
+
+  clock_enable u_forward_rx_3 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (rx_clk_3)
+  );
+
+  clock_enable u_forward_rx_4 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (rx_clk_4)
+  );
+
+  clock_enable u_forward_rx_5 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (rx_clk_5)
+  );
+
+  clock_enable u_forward_rx_6 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (rx_clk_6)
+  );
+
+  clock_enable u_forward_rx_7 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (rx_clk_7)
+  );
+
+  clock_enable u_forward_tx_0 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (tx_clk_0)
+  );
+
+  clock_enable u_forward_tx_1 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (tx_clk_1)
+  );
+
+  clock_enable u_forward_tx_2 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (tx_clk_2)
+  );
+
+  clock_enable u_forward_tx_3 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (tx_clk_3)
+  );
+
+  clock_enable u_forward_tx_4 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (tx_clk_4)
+  );
+
+  clock_enable u_forward_tx_5 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (tx_clk_5)
+  );
+
+  clock_enable u_forward_tx_6 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (tx_clk_6)
+  );
+
+  clock_enable u_forward_tx_7 (
+    .clk_in  (clk_ln_tree),
+    .enable  (forward_enable),
+    .clk_out (tx_clk_7)
   );
 
   // transmit retiming
