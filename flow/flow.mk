@@ -237,11 +237,11 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/link_bank/picture.tcl
 
 # floorplan and scan targets
 top_check_environment = $(top_environment) LIMITS=signoff/link_bank.limits.toml \
-    PIN_LAYER="west:M4 east:M4 north:M5" PIN_SIDES="west:rx_data_* west:clk_ln east:tx_data_* north:*" \
+    PIN_LAYER="west:M4 east:M4 north:M5" PIN_SIDES="west:rx_data_* west:rx_clk_* west:clk_ln east:tx_data_* east:tx_clk_* north:*" \
     SCAN_CHAINS=8 PARTITION=lane PARTITION_SCAN_IN_CLOCK=clk_fr PARTITION_SCAN_OUT_CLOCK=clk_ln \
     MACRO_ORIENTS="lane:R0 fakeram7_256x256:R0,MY,R180,MX fakeram7_128x64:R0,MY,R180,MX" \
     PAIRED_MACROS=fakeram7_256x256 PAIR_CHANNEL=12 KEEP_OUT=2 MAX_CHANNEL=12 CLOCK_PORT=clk_ln \
-    LANE_WEST_PORTS=rx_data_ LANE_EAST_PORTS=tx_data_
+    LANE_WEST_PORTS='rx_(?:data|clk)_' LANE_EAST_PORTS='tx_(?:data|clk)_'
 TOP_FLOORPLAN_CHECKS = utilization pins core macros keepouts lanes
 TOP_PLACED_CHECKS = pins layers core placed supplies chain macros keepouts lanes
 # Global placement leaves cells over the edges of the keep-outs until they are legalized.
@@ -434,8 +434,9 @@ top_cts_environment = $(top_backend_environment) SDC_FILE=$(TOP_FLOW_SDC) PORT_B
     CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_TRUNK_STEP=60 \
     CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_SL CLOCK_DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL \
     CLOCK_SOURCE_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_MUX_CELL=AO22x2_ASAP7_75t_SL \
-    CLOCK_MAX_SKEW=40 CLOCK_CLUSTER_SIZE=30 CLOCK_GATE_REACH=50 SETUP_MARGIN=30 HOLD_MARGIN=15
-TOP_CLOCK_SCRIPTS = flow/link_bank/clock_report.tcl
+    CLOCK_MAX_SKEW=40 CLOCK_CLUSTER_SIZE=30 CLOCK_GATE_REACH=50 SETUP_MARGIN=30 HOLD_MARGIN=15 \
+    FORWARD_PORT_BUFFER=BUFx6f_ASAP7_75t_SL FORWARD_TRUNK_STEP=90 FORWARD_MARGIN=20
+TOP_CLOCK_SCRIPTS = flow/link_bank/clock_report.tcl flow/link_bank/forward.tcl
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(TOP_FLOW_SDC) $(TOP_LANE_LIB_SS) $(TOP_LANE_LIB_FF) flow/link_bank/clock.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
 	$(call content_stamp,$(top_cts_environment))
@@ -443,6 +444,16 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	@echo "link_bank: clock tree"
 	@$(top_cts_environment) $(call run_layout,flow/link_bank/clock.tcl,$(TOP_BUILD)/cts.log)
 	@$(call check_layout_log,$(TOP_BUILD)/cts.log)
+
+# The transmit words against the clk_ln pin on the shortest clock to their registers, a run
+# on the placed layout that records the floor under any balanced tree.
+$(TOP_BUILD)/reports/transmit_floor.txt: $(TOP_BUILD)/place.odb flow/link_bank/transmit_floor.tcl $(TOP_CLOCK_SCRIPTS)
+	@mkdir -p $(@D)
+	@$(top_cts_environment) FLOOR_REPORT=$@ $(call run_layout,flow/link_bank/transmit_floor.tcl,$(TOP_BUILD)/transmit_floor.log)
+
+.PHONY: link_bank-transmit-floor
+link_bank-transmit-floor: $(TOP_BUILD)/reports/transmit_floor.txt
+	@cat $<
 
 # Shift mode has its own hold checks between the trees, which the functional constraints
 # don't see, so its hold is repaired in a step of its own behind the trees.

@@ -5,6 +5,12 @@ create_clock -name clk_ln -period 1000 [get_ports clk_ln]
 create_generated_clock -name clk_fr -source [get_ports clk_ln] -divide_by 2 [get_pins -hierarchical *u_buffer_fr*/Y]
 create_generated_clock -name clk_q -source [get_ports clk_ln] -divide_by 4 [get_pins -hierarchical *u_buffer_q*/Y]
 
+# forwarded clocks, one for each lane and direction, beside that lane's pins
+foreach lane {0 1 2 3 4 5 6 7} {
+    create_generated_clock -name rx_clk_$lane -source [get_ports clk_ln] -divide_by 1 [get_ports rx_clk_$lane]
+    create_generated_clock -name tx_clk_$lane -source [get_ports clk_ln] -divide_by 1 [get_ports tx_clk_$lane]
+}
+
 set_clock_uncertainty -setup 30 [get_clocks clk_ln]
 set_clock_uncertainty -setup 60 [get_clocks clk_fr]
 set_clock_uncertainty -setup 120 [get_clocks clk_q]
@@ -16,6 +22,12 @@ set_clock_uncertainty -setup 60 -from [get_clocks clk_fr] -to [get_clocks clk_ln
 set_clock_uncertainty -setup 120 -from [get_clocks {clk_ln clk_fr}] -to [get_clocks clk_q]
 set_clock_uncertainty -setup 120 -from [get_clocks clk_q] -to [get_clocks {clk_ln clk_fr}]
 set_clock_uncertainty -hold 10 -from [get_clocks {clk_ln clk_fr clk_q}] -to [get_clocks {clk_ln clk_fr clk_q}]
+set_clock_uncertainty -setup 30 [get_clocks {rx_clk_* tx_clk_*}]
+set_clock_uncertainty -hold 10 [get_clocks {rx_clk_* tx_clk_*}]
+set_clock_uncertainty -setup 30 -from [get_clocks rx_clk_*] -to [get_clocks clk_ln]
+set_clock_uncertainty -hold 10 -from [get_clocks rx_clk_*] -to [get_clocks clk_ln]
+set_clock_uncertainty -setup 30 -from [get_clocks clk_ln] -to [get_clocks tx_clk_*]
+set_clock_uncertainty -hold 10 -from [get_clocks clk_ln] -to [get_clocks tx_clk_*]
 
 # functional clocks at the multiplexers
 # scan_mode is tied low in functional operation, so the multiplexers pass the functional clocks.
@@ -41,12 +53,20 @@ source /opt/signoff/sdc.tcl
 set lane_clock [at_mean_arrival clk_ln]
 
 # receive words, west edge
-set_input_delay {*}$lane_clock -max 400 [get_ports rx_data_*]
-set_input_delay {*}$lane_clock -min 0 [get_ports rx_data_*]
+# The SerDes launches each lane's words on that lane's rx_clk, up to 400 ps after the edge
+# at the pin.
+foreach lane {0 1 2 3 4 5 6 7} {
+    set_input_delay -clock rx_clk_$lane -max 400 [get_ports rx_data_$lane*]
+    set_input_delay -clock rx_clk_$lane -min 0 [get_ports rx_data_$lane*]
+}
 
 # transmit words, east edge
-set_output_delay {*}$lane_clock -max 450 [get_ports tx_data_*]
-set_output_delay {*}$lane_clock -min 0 [get_ports tx_data_*]
+# The SerDes samples each lane's words on that lane's tx_clk, with 450 ps of setup and 30 ps
+# of hold after the edge at the pin.
+foreach lane {0 1 2 3 4 5 6 7} {
+    set_output_delay -clock tx_clk_$lane -max 450 [get_ports tx_data_$lane*]
+    set_output_delay -clock tx_clk_$lane -min -30 [get_ports tx_data_$lane*]
+}
 
 # resets, north edge, at half the period
 set_input_delay {*}$lane_clock -max 500 [get_ports {rst_ln_n rst_fr_n rst_q_n}]

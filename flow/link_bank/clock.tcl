@@ -234,6 +234,21 @@ foreach iterm [loads $root_net] {
     puts "clock: [$inst getName] moved to the root"
 }
 
+# forwarded clocks
+# Their gates stay off the trees while these are built, and join them at their taps after.
+set forward_gates {}
+foreach direction {rx tx} {
+    for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+        set gate [$block findInst u_forward_${direction}_$lane.u_cell]
+        if {$gate eq "NULL"} {
+            error "clock: no gate for ${direction}_clk_$lane"
+        }
+        unset_dont_touch [$gate getName]
+        [$gate findITerm A] disconnect
+        dict set forward_gates ${direction}_clk_$lane $gate
+    }
+}
+
 # trunks
 # The lane clock runs from its pin buffer along the channel to the root multiplexer, and
 # the scan clock from its pin buffer on the north edge down the spine, both with repeaters
@@ -396,6 +411,7 @@ if {[llength $matching]} {
 }
 set means [tree_means]
 puts "clock: [llength $matching] delay buffers at the roots, mean arrivals at the slow corner: $means"
+source flow/link_bank/forward.tcl
 report_clock_figures $::env(REPORT_DIR)/cts_tree.clocks.txt
 if {[info exists ::env(CLOCK_STOP)] && $::env(CLOCK_STOP) eq "tree"} {
     write_db $::env(BUILD_DIR)/cts_tree.odb

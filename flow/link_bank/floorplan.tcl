@@ -301,7 +301,7 @@ unit_region retime [list [list [expr {[lindex $pair_x 2] + $pair_width + $halo}]
 # pins
 # Receive words enter on the west edge opposite their lane, and the lane clock in the
 # middle of that edge. Transmit words leave on the east edge, in eight bands over its
-# whole height, lane 0 northmost. Resets and scan ports are on the north edge above the
+# whole height, lane 0 northmost. The forwarded clocks stand among their lane's words. Resets and scan ports are on the north edge above the
 # spine and the macro rows.
 proc pin_names {pattern} {
     set names [lmap port [get_ports $pattern] {get_name $port}]
@@ -321,12 +321,25 @@ foreach index [lsort -integer [dict keys $lane_spans]] {
 set_io_pin_constraint -pin_names clk_ln -region [format "left:%.3f-%.3f" {*}$clock_channel]
 lappend placed clk_ln
 
+# Each forwarded clock stands in the middle of its lane's words, so that the SerDes's own
+# distribution from the pin stays short.
+proc middle_pin {name side y0 y1} {
+    set middle [expr {($y0 + $y1) / 2.0}]
+    set_io_pin_constraint -pin_names [pin_names $name] -region [format "%s:%.3f-%.3f" $side [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
+}
+foreach index [lsort -integer [dict keys $lane_spans]] {
+    middle_pin rx_clk_$index left {*}[dict get $lane_spans $index]
+    lappend placed rx_clk_$index
+}
+
 set band [expr {$core_height / [llength $lanes]}]
 for {set index 0} {$index < [llength $lanes]} {incr index} {
     set y1 [expr {$core_y1 - $index * $band}]
     set names [pin_names tx_data_${index}*]
     set_io_pin_constraint -pin_names $names -region [format "right:%.3f-%.3f" [expr {$y1 - $band}] $y1]
     lappend placed {*}$names
+    middle_pin tx_clk_$index right [expr {$y1 - $band}] $y1
+    lappend placed tx_clk_$index
 }
 
 set north_names [pin_names {rst_* scan_*}]

@@ -9,17 +9,48 @@ set micron [$block getDbUnitsPerMicron]
 # M1 holds the cells' pins and rails, so routing starts on M2; M8 and M9 carry only power
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
-# The clock multiplexers, matched delays and divider buffers stay as the RTL builds them.
+# The clock multiplexers, matched delays, divider buffers and forwarding gates stay as the
+# RTL builds them.
 # The delays on scan_clk see a constant in functional mode, and timing-driven placement
 # removes them otherwise.
-set_dont_touch [get_cells u_clock_reset.u_*]
+set_dont_touch [get_cells {u_clock_reset.u_* u_forward_*}]
 
 # a buffer at every port but the clocks
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 report_stage_timing gpl
-check_setup -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -verbose
+# The forwarded clocks' ports are where their clocks start, which the timer leaves out of
+# output delays, so only the other ports count as unconstrained here.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_ports -quiet [get_full_name $source]] ne ""} {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+}
+with_output_to_variable setup_report {
+    check_setup -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -verbose
+}
+set heading ""
+set names {}
+foreach line [concat [split $setup_report "\n"] [list "Warning: end"]] {
+    if {[regexp {^Warning: There (is|are) [0-9]+ (.*)$} $line -> verb what] || $line eq "Warning: end"} {
+        if {[llength $names]} {
+            puts "Warning: There are [llength $names] $heading"
+            foreach name $names {
+                puts "  $name"
+            }
+        }
+        set heading [expr {$line eq "Warning: end" ? "" : $what}]
+        set names {}
+    } elseif {[regexp {^\s+(\S+)} $line -> name] && $name ni $clock_ports} {
+        lappend names $name
+    } elseif {![regexp {^\s} $line] && $line ne ""} {
+        puts $line
+    }
+}
 write_stage gpl
 write_verilog $::env(BUILD_DIR)/gpl.v
 if {$::env(PLACE_STOP) eq "global"} {
