@@ -3,13 +3,30 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 OPENROAD ?= openroad
+VERILATOR ?= verilator
+YOSYS ?= yosys
+KLAYOUT ?= klayout
 THREADS ?= 8
 
-# every tool above is installed
+# The tools that come with the machine
+# Debian's Yosys has no read_slang, which sign-off reads the RTL with, and Debian's Verilator
+# (5.032) fails to build the top's testbench, so neither can stand in for the machine's.
+MACHINE_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) $(OPENROAD) $(VERILATOR) $(YOSYS)
+VERILATOR_MINIMUM = 5.046
 .PHONY: tools-present
 tools-present:
-	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) $(OPENROAD); do \
-	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@for tool in $(MACHINE_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool, which comes with the machine and no package installs (tools/README.rst)"; exit 1; }; done
+	@$(YOSYS) -Q -T -p 'help read_slang' 2>&1 | grep -q '^ *read_slang \[' \
+	    || { echo "$(YOSYS) has no read_slang: the machine's Yosys is needed (tools/README.rst)"; exit 1; }
+	@version=$$($(VERILATOR) --version | cut -d ' ' -f 2); printf '%s\n' $(VERILATOR_MINIMUM) $$version | sort -V -C \
+	    || { echo "Verilator $$version is older than $(VERILATOR_MINIMUM): the machine's Verilator is needed (tools/README.rst)"; exit 1; }
+
+# Debian packages of the open tools that are missing, one a line
+TOOL_PACKAGES = $(KLAYOUT):klayout /usr/bin/time:time
+.PHONY: tool-packages
+tool-packages:
+	@for pair in $(TOOL_PACKAGES); do command -v $${pair%%:*} > /dev/null || echo $${pair#*:}; done
 
 # synthesis: tools/synthesis.tcl reads its inputs from the environment
 # $(call synthesize,LOG)
@@ -17,7 +34,10 @@ synthesize = $(GATESYN) tools/synthesis.tcl > $(1) 2>&1 || { tail -20 $(1); exit
 
 # one layout stage
 # $(call run_layout,SCRIPT,LOG)
-run_layout = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+run_layout = $(call layout_command,$(1)) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+# The bare commands are for runs whose exit status the caller judges.
+# $(call layout_command,SCRIPT)
+layout_command = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1)
 
 # Constraints that match nothing and endpoints that nothing times only warn in the layout
 # tool, so its log is searched for them.
@@ -26,9 +46,15 @@ check_layout_log = ! grep -E 'STA-0(36[0-9]|471)|^Warning: There (is|are) [0-9]+
 
 # open tools for what the four above don't do
 # $(call run_openroad,SCRIPT,LOG)
-run_openroad = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+run_openroad = $(call openroad_command,$(1)) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+# $(call openroad_command,SCRIPT)
+openroad_command = $(OPENROAD) -no_splash -exit $(1)
 # $(call draw_layout,SCRIPT,LOG)
 draw_layout = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# GDS merge script; it takes its inputs from the environment
+# $(call merge_gds,SCRIPT,LOG)
+merge_gds = $(KLAYOUT) -zz -r $(1) > $(2) 2>&1 || { tail $(2); exit 1; }
 
 # equivalence of a netlist with its RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
@@ -49,3 +75,17 @@ endef
 # four-state simulation of a file list; exits 1 on an error of the testbench
 # $(call simulate_four_state,FILE_LIST,TOP,LOG)
 simulate_four_state = $(POPPY) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+
+# simulation models of the cells, written from their Liberty files
+# $(call liberty_models,OUTPUT,LIBERTY_FILES,LOG)
+liberty_models = TMPDIR=/tmp $(YOSYS) -q -l $(3) \
+    -p '$(foreach lib,$(2),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(1)'
+
+# two-state simulation of a netlist bench
+# The bench is compiled once into FOLDER. Every register starts at random, from a fixed seed.
+# $(call build_simulation,FOLDER,TOP,FILES,DEFINES,PARAMETERS,LOG)
+build_simulation = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --timescale 1ns/1ps \
+    --build-jobs $(THREADS) -CFLAGS -O1 --top-module $(2) -Mdir $(1)/obj $(addprefix -G,$(5)) $(addprefix +define+,$(4)) \
+    $(3) > $(6) 2>&1 || { grep -m 20 '%Error' $(6); exit 1; }
+# $(call run_simulation,FOLDER,TOP,ARGUMENTS)
+run_simulation = $(1)/obj/V$(2) +verilator+rand+reset+2 +verilator+seed+1 $(3)
