@@ -1,8 +1,6 @@
 # the project's own checks, beside sign-off
 
 CHECKS_BUILD = build/checks
-VERILATOR ?= verilator
-YOSYS ?= yosys
 
 # netlists under check
 CHECK_LANE_STAGE ?= gpl
@@ -20,36 +18,32 @@ CELL_MODELS = $(CHECKS_BUILD)/cells/liberty.v
 
 $(CELL_MODELS): $(call kit_libs,RVT LVT SLVT,TT)
 	@mkdir -p $(@D)
-	@TMPDIR=/tmp $(YOSYS) -q -l $(@D)/yosys.log \
-	    -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+	@$(call liberty_models,$@,$^,$(@D)/liberty.log)
 
 # zero-delay netlist bench, from registers that start at random
 # Clock gates and physical cells, which Liberty leaves without a function, get models of
 # their own.
-# $(call build_netlist_bench,FOLDER,TOP,NETLISTS,OTHER_FILES,OPTIONS)
+# $(call build_netlist_bench,FOLDER,TOP,NETLISTS,OTHER_FILES,DEFINES,PARAMETERS)
 define build_netlist_bench
 @rm -rf $(1) && mkdir -p $(1)
 @python3 checks/netlist_cells.py models --library $(CELL_MODELS) $(3) > $(1)/cells.v
 @echo "$(2): building on $(3)"
-@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --timescale 1ns/1ps \
-    --build-jobs $(THREADS) -CFLAGS -O1 --top-module $(2) -Mdir $(1)/obj $(5) \
-    $(CELL_MODELS) $(1)/cells.v $(3) $(4) > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+@$(call build_simulation,$(1),$(2),$(CELL_MODELS) $(1)/cells.v $(3) $(4),$(5),$(6),$(1)/build.log)
 endef
-random_start = +verilator+rand+reset+2 +verilator+seed+1
 
 # scan shift
 # Every flop must sit on exactly one chain, so the chain lengths add up to the netlist's flops.
-# $(call build_scan_shift,FOLDER,CHAINS,NETLISTS,OPTIONS)
-build_scan_shift = $(call build_netlist_bench,$(1),scan_shift_tb,$(3),checks/scan_shift_tb.sv $(MACRO_MODELS),-GCHAINS=$(2) $(4))
+# $(call build_scan_shift,FOLDER,CHAINS,NETLISTS,DEFINES)
+build_scan_shift = $(call build_netlist_bench,$(1),scan_shift_tb,$(3),checks/scan_shift_tb.sv $(MACRO_MODELS),$(4),CHAINS=$(2))
 # $(call scan_shift,FOLDER,NETLISTS)
-scan_shift = $(1)/obj/Vscan_shift_tb $(random_start) +flops=$$(python3 checks/netlist_cells.py flops $(2)) \
+scan_shift = $(call run_simulation,$(1),scan_shift_tb,+flops=$$(python3 checks/netlist_cells.py flops $(2))) \
     > $(1)/run.log 2>&1; grep -E '^chain|SCAN' $(1)/run.log; grep -q '^SCAN PASS' $(1)/run.log
 
 .PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
 scan-shift: scan-shift-lane scan-shift-top
 
 scan-shift-lane: $(CELL_MODELS) $(CHECK_LANE_NETLIST)
-	$(call build_scan_shift,$(CHECKS_BUILD)/scan_shift_lane,1,$(CHECK_LANE_NETLIST),+define+SCAN_LANE)
+	$(call build_scan_shift,$(CHECKS_BUILD)/scan_shift_lane,1,$(CHECK_LANE_NETLIST),SCAN_LANE)
 	@$(call scan_shift,$(CHECKS_BUILD)/scan_shift_lane,$(CHECK_LANE_NETLIST))
 
 scan-shift-top: $(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
@@ -60,7 +54,7 @@ scan-shift-top: $(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 scan-shift-bad: $(CELL_MODELS) $(CHECK_LANE_NETLIST)
 	@mkdir -p $(CHECKS_BUILD)/scan_shift_bad
 	@awk -f tests/cases/scan_shift/cut_link.awk $(CHECK_LANE_NETLIST) > $(CHECKS_BUILD)/scan_shift_bad/lane.v
-	$(call build_scan_shift,$(CHECKS_BUILD)/scan_shift_bad/bench,1,$(CHECKS_BUILD)/scan_shift_bad/lane.v,+define+SCAN_LANE)
+	$(call build_scan_shift,$(CHECKS_BUILD)/scan_shift_bad/bench,1,$(CHECKS_BUILD)/scan_shift_bad/lane.v,SCAN_LANE)
 	@if $(call scan_shift,$(CHECKS_BUILD)/scan_shift_bad/bench,$(CHECKS_BUILD)/scan_shift_bad/lane.v); then \
 	    echo "the check passed a cut chain"; exit 1; fi
 
@@ -126,7 +120,7 @@ define build_netlist_latency
 @mv $(1)/top.v.new $(1)/top.v
 $(call build_netlist_bench,$(1)/bench,link_bank_tb,$(1)/top.v $(3),checks/delayed_buffer.v $(MACRO_MODELS) $(LATENCY_BENCH))
 endef
-netlist_latency = $(1)/bench/obj/Vlink_bank_tb $(random_start) +test=latency > $(1)/run.log 2>&1; \
+netlist_latency = $(call run_simulation,$(1)/bench,link_bank_tb,+test=latency) > $(1)/run.log 2>&1; \
     grep -E '^(FIGURE|BENCH)|latency|fail|FAIL' $(1)/run.log; grep -q '^BENCH PASS' $(1)/run.log
 
 .PHONY: netlist-latency
@@ -155,7 +149,7 @@ CHECK_TOP_SPEF ?= $(TOP_BUILD)/final_ss.spef
 define transmit_budget
 @mkdir -p $(1)
 @$(top_finish_environment) BUDGET_DB=$(CHECK_TOP_DB) BUDGET_SPEF=$(CHECK_TOP_SPEF) BUDGET_SDC=$(2) \
-    BUDGET_REPORT=$(1)/paths.txt $(LAYPNR) -threads $(THREADS) -no_splash -exit checks/transmit_budget.tcl > $(1)/run.log 2>&1; \
+    BUDGET_REPORT=$(1)/paths.txt $(call layout_command,checks/transmit_budget.tcl) > $(1)/run.log 2>&1; \
     status=$$?; grep -E '^transmit|^TRANSMIT|Error' $(1)/run.log; test $$status -eq 0 && grep -q '^TRANSMIT BUDGET PASS' $(1)/run.log
 endef
 

@@ -121,7 +121,7 @@ lane-check: $(LANE_BUILD)/place.odb
 lane-check-bad:
 	@mkdir -p $(LANE_BUILD)
 	@if $(lane_check_environment) LAYOUT_DEF=tests/cases/lane_bad_layout/placed.def CHECKS="$(LANE_PLACED_CHECKS)" \
-	    $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(LANE_BUILD)/check_bad.log 2>&1; then \
+	    $(call openroad_command,flow/check_floorplan.tcl) > $(LANE_BUILD)/check_bad.log 2>&1; then \
 	    grep '^check' $(LANE_BUILD)/check_bad.log; echo "the check passed a bad layout"; exit 1; fi
 	@grep '^check' $(LANE_BUILD)/check_bad.log
 
@@ -277,7 +277,7 @@ link_bank-check: $(TOP_BUILD)/place.odb
 link_bank-check-bad: $(LANE_LEF)
 	@mkdir -p $(TOP_BUILD)
 	@if $(top_check_environment) LAYOUT_DEF=tests/cases/link_bank_bad_layout/placed.def CHECKS="$(TOP_PLACED_CHECKS)" \
-	    $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(TOP_BUILD)/check_bad.log 2>&1; then \
+	    $(call openroad_command,flow/check_floorplan.tcl) > $(TOP_BUILD)/check_bad.log 2>&1; then \
 	    grep '^check' $(TOP_BUILD)/check_bad.log; echo "the check passed a bad layout"; exit 1; fi
 	@grep '^check' $(TOP_BUILD)/check_bad.log
 
@@ -340,15 +340,13 @@ $(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.stamp
 	@$(call check_layout_log,$(LANE_BUILD)/final.log)
 
 # GDS: the kit's drawn cells merged into the routed DEF
-KLAYOUT ?= klayout
 $(LANE_BUILD)/gds.stamp: $(LANE_BUILD)/final.odb flow/common/merge_gds.py FORCE
 	$(call content_stamp,$(LANE_VT))
 $(LANE_BUILD)/final.gds: $(LANE_BUILD)/gds.stamp
 	@echo "lane: GDS"
-	@$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(LANE_BUILD)/final.def \
-	    -rd lefs="$(TECH_LEF) $(call kit_lefs,$(LANE_VT))" \
-	    -rd cells="$(foreach vt,$(LANE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)" \
-	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ > $(LANE_BUILD)/gds.log 2>&1 || { tail $(LANE_BUILD)/gds.log; exit 1; }
+	@LAYOUT_DEF=$(LANE_BUILD)/final.def LEF_FILES="$(TECH_LEF) $(call kit_lefs,$(LANE_VT))" \
+	    CELL_GDS="$(foreach vt,$(LANE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)" \
+	    LAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_FILE=$@ $(call merge_gds,flow/common/merge_gds.py,$(LANE_BUILD)/gds.log)
 
 $(LANE_BUILD)/lane.png: $(LANE_BUILD)/final.odb flow/lane/picture.tcl
 	@$(lane_environment) LAYOUT_DEF=$(LANE_BUILD)/final.def PICTURE=$@ PICTURE_WIDTH=1200 \
@@ -493,11 +491,10 @@ $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.odb $(TOP_LANE_GDS) flow/link_bank/me
 	$(call content_stamp,$(TOP_VT) $(TOP_CLOCK_VT))
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	@echo "link_bank: GDS"
-	@$(KLAYOUT) -zz -r flow/link_bank/merge_gds.py -rd def_file=$(TOP_BUILD)/final.def \
-	    -rd lefs="$(abspath $(TECH_LEF) $(call kit_lefs,$(TOP_VT) $(TOP_CLOCK_VT)) $(TOP_MACRO_LEFS))" \
-	    -rd cells="$(foreach vt,$(TOP_VT) $(TOP_CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)" \
-	    -rd blocks="$(TOP_LANE_GDS)" -rd empty='fakeram7_.*' \
-	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ > $(TOP_BUILD)/gds.log 2>&1 || { tail $(TOP_BUILD)/gds.log; exit 1; }
+	@LAYOUT_DEF=$(TOP_BUILD)/final.def LEF_FILES="$(abspath $(TECH_LEF) $(call kit_lefs,$(TOP_VT) $(TOP_CLOCK_VT)) $(TOP_MACRO_LEFS))" \
+	    CELL_GDS="$(foreach vt,$(TOP_VT) $(TOP_CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)" \
+	    BLOCK_GDS="$(TOP_LANE_GDS)" EMPTY_CELLS='fakeram7_.*' \
+	    LAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_FILE=$@ $(call merge_gds,flow/link_bank/merge_gds.py,$(TOP_BUILD)/gds.log)
 
 $(TOP_BUILD)/link_bank.png: $(TOP_BUILD)/final.odb flow/link_bank/routed_picture.tcl
 	@$(top_backend_environment) LAYOUT_DEF=$(TOP_BUILD)/final.def PICTURE=$@ PICTURE_WIDTH=1200 \

@@ -1,4 +1,12 @@
+import os
+
 import pya
+
+def_file = os.environ["LAYOUT_DEF"]
+lefs = os.environ["LEF_FILES"]
+cells = os.environ["CELL_GDS"]
+tech = os.environ["LAYOUT_TECH"]
+out = os.environ["GDS_FILE"]
 
 technology = pya.Technology()
 technology.load(tech)

@@ -1,7 +1,15 @@
-# klayout -zz -r merge_gds.py -rd def_file=... -rd lefs="..." -rd cells="..." -rd blocks="..." -rd empty=REGEX -rd tech=... -rd out=...
+import os
 import re
 
 import pya
+
+def_file = os.environ["LAYOUT_DEF"]
+lefs = os.environ["LEF_FILES"]
+cells = os.environ["CELL_GDS"]
+blocks = os.environ["BLOCK_GDS"]
+empty = os.environ["EMPTY_CELLS"]
+tech = os.environ["LAYOUT_TECH"]
+out = os.environ["GDS_FILE"]
 
 technology = pya.Technology()
 technology.load(tech)

@@ -22,7 +22,7 @@ save_image -area $area -width 800 $::env(PICTURE)
 
 # Estimated routing congestion (RUDY: the wire that each net's box asks for), drawn by the
 # open tools. The flow's figures come from the layout tool's global router, whose routes
-# OpenROAD cannot read. Blocks show hot, as their layers are taken.
+# the DEF does not carry. Blocks show hot, as their layers are taken.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 gui::set_display_controls "Heat Maps/Placement Density" visible false
 gui::set_display_controls "Layers/*" visible false

@@ -70,8 +70,10 @@ Figures marked as estimates rest on the memories' typical-only timing views.
     make ci                    what CI runs (`bash .ci/run`)
 
 The test command is `make ci`. It needs the installed sign-off command `signoff`, which is the
-project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst). Layout results
-depend on the thread count, which the build stamps record: keep `THREADS=8` for the flow.
+project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst). CI installs
+those that Debian packages when they are missing, and stops with a message when one that comes
+only with the machine is missing. Layout results depend on the thread count, which the build
+stamps record: keep `THREADS=8` for the flow.
 
 ## Contents
 
