@@ -39,6 +39,13 @@ run_layout = $(call layout_command,$(1)) > $(2) 2>&1 || { tail -30 $(2); exit 1;
 # $(call layout_command,SCRIPT)
 layout_command = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1)
 
+# repair options of the ECO stage
+# The ECO's repairs move no cell that they leave unchanged, and hold repair pads only the ends
+# that miss the margin. By default it also pads those that meet it narrowly: on one routed top
+# where 528 ends missed, that took 3,359 buffers, against 528 with the option.
+ECO_SETUP_OPTIONS = -skip_cell_moves -skip_placing_again
+ECO_HOLD_OPTIONS = -skip_cell_moves -skip_placing_again -hold_missed_only
+
 # Constraints that match nothing and endpoints that nothing times only warn in the layout
 # tool, so its log is searched for them.
 # $(call check_layout_log,LOG)
