@@ -316,6 +316,7 @@ lane_cts_environment = $(lane_environment) SDC_FILE=$(LANE_REPAIR_SDC) CLOCK_ROU
     PORT_BUFFER=BUFx4_ASAP7_75t_R
 lane_route_environment = $(lane_environment) SDC_FILE=$(LANE_REPAIR_SDC) CLOCK_ROUTING_LAYERS=$(LANE_CLOCK_ROUTING_LAYERS) \
     ROUTING_ADJUSTMENT=0.2 SETUP_MARGIN=20 HOLD_MARGIN=15
+lane_eco_environment = $(lane_route_environment) ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
 lane_finish_environment = $(lane_environment) SDC_FILE=$(LANE_REPAIR_SDC) FILL_CELLS="$(LANE_FILL_CELLS)"
 
 $(LANE_BUILD)/cts.stamp: $(LANE_BUILD)/place.odb $(LANE_REPAIR_SDC) flow/lane/clock.tcl $(LANE_COMMON) FORCE
@@ -332,7 +333,15 @@ $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.stamp
 	@$(lane_route_environment) $(call run_layout,flow/lane/route.tcl,$(LANE_BUILD)/route.log)
 	@$(call check_layout_log,$(LANE_BUILD)/route.log)
 
-$(LANE_BUILD)/final.stamp: $(LANE_BUILD)/route.odb $(LANE_REPAIR_SDC) flow/lane/finish.tcl $(LANE_COMMON) FORCE
+# repair on extracted wires, with incremental routing
+$(LANE_BUILD)/eco.stamp: $(LANE_BUILD)/route.odb $(LANE_REPAIR_SDC) flow/lane/eco.tcl flow/common/eco.tcl $(LANE_COMMON) FORCE
+	$(call content_stamp,$(lane_eco_environment))
+$(LANE_BUILD)/eco.odb: $(LANE_BUILD)/eco.stamp
+	@echo "lane: ECO"
+	@$(lane_eco_environment) $(call run_layout,flow/lane/eco.tcl,$(LANE_BUILD)/eco.log)
+	@$(call check_layout_log,$(LANE_BUILD)/eco.log)
+
+$(LANE_BUILD)/final.stamp: $(LANE_BUILD)/eco.odb $(LANE_REPAIR_SDC) flow/lane/finish.tcl $(LANE_COMMON) FORCE
 	$(call content_stamp,$(lane_finish_environment))
 $(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.stamp
 	@echo "lane: fill and final database"
@@ -385,9 +394,10 @@ $(LANE_VIEWS)/lane.sdc: $(LANE_SDC)
 	@mkdir -p $(@D)
 	@cp $< $@
 
-.PHONY: lane-cts lane-route lane-final lane-views
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views
 lane-cts: $(LANE_BUILD)/cts.odb
 lane-route: $(LANE_BUILD)/route.odb
+lane-eco: $(LANE_BUILD)/eco.odb
 lane-final: $(LANE_BUILD)/final.gds $(LANE_BUILD)/lane.png
 lane-views: $(LANE_VIEW_FILES)
 
@@ -467,6 +477,7 @@ $(TOP_BUILD)/shift_hold.odb: $(TOP_BUILD)/shift_hold.stamp
 
 top_route_environment = $(top_backend_environment) SDC_FILE=$(TOP_FLOW_SDC) CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_ROUTING_LAYERS) \
     ROUTING_ADJUSTMENT=0.15 SETUP_MARGIN=20 HOLD_MARGIN=15
+top_eco_environment = $(top_route_environment) ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
 top_finish_environment = $(top_backend_environment) SDC_FILE=$(TOP_FLOW_SDC) FILL_CELLS="$(TOP_FILL_CELLS)"
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/shift_hold.odb $(TOP_FLOW_SDC) flow/link_bank/route.tcl flow/link_bank/route_areas.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
@@ -476,8 +487,16 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	@$(top_route_environment) $(call run_layout,flow/link_bank/route.tcl,$(TOP_BUILD)/route.log)
 	@$(call check_layout_log,$(TOP_BUILD)/route.log)
 
+# repair on extracted wires, with incremental routing
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_FLOW_SDC) flow/link_bank/eco.tcl flow/common/eco.tcl $(TOP_COMMON) FORCE
+	$(call content_stamp,$(top_eco_environment))
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	@echo "link_bank: ECO"
+	@$(top_eco_environment) $(call run_layout,flow/link_bank/eco.tcl,$(TOP_BUILD)/eco.log)
+	@$(call check_layout_log,$(TOP_BUILD)/eco.log)
+
 # fill, final database and DEF, netlist and parasitics
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb $(TOP_FLOW_SDC) flow/link_bank/finish.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_FLOW_SDC) flow/link_bank/finish.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
 	$(call content_stamp,$(top_finish_environment))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 	@echo "link_bank: fill and final database"
@@ -503,8 +522,9 @@ $(TOP_BUILD)/link_bank.png: $(TOP_BUILD)/final.odb flow/link_bank/routed_picture
 # The congestion report shares the table of areas with the route.
 $(TOP_BUILD)/congestion.txt: flow/link_bank/route_areas.tcl
 
-.PHONY: link_bank-cts link_bank-shift-hold link_bank-route link_bank-final
+.PHONY: link_bank-cts link_bank-shift-hold link_bank-route link_bank-eco link_bank-final
 link_bank-cts: $(TOP_BUILD)/cts.odb
 link_bank-shift-hold: $(TOP_BUILD)/shift_hold.odb
 link_bank-route: $(TOP_BUILD)/route.odb
+link_bank-eco: $(TOP_BUILD)/eco.odb
 link_bank-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/link_bank.png

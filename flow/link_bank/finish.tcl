@@ -2,7 +2,7 @@ source flow/common/setup.tcl
 source flow/link_bank/clock_report.tcl
 
 set ::clock_tree_built 1
-read_stage route
+read_stage eco
 set_propagated_clock [all_clocks]
 
 # fill

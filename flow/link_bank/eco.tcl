@@ -1,0 +1,53 @@
+source flow/common/setup.tcl
+source flow/common/eco.tcl
+
+set ::clock_tree_built 1
+read_stage route
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# timing on the routed wires
+read_extraction route
+report_timing_as_is eco_before
+set before [eco_figures]
+set layout [layout_snapshot]
+set repairs [repairs_needed $before]
+
+file delete $::env(REPORT_DIR)/eco_drc.rpt
+set after $before
+set new_layout $layout
+set changes [layout_changes $layout $layout]
+if {[llength $repairs]} {
+    global_route -start_incremental
+    if {"design" in $repairs} {
+        repair_design
+    }
+    if {"setup" in $repairs} {
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
+    }
+    if {"hold" in $repairs} {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+    }
+    puts "eco: [restore_places $layout] unchanged cells put back"
+    place_changed_cells $layout
+
+    set new_layout [layout_snapshot]
+    set changes [layout_changes $layout $new_layout]
+    puts "eco: wires of [destroy_wires [dict get $changes nets]] nets taken off"
+    global_route -end_incremental
+    if {[llength [dict get $changes nets]]} {
+        detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+}
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_stage eco
+
+if {[llength [dict get $changes nets]]} {
+    read_extraction eco
+    set after [eco_figures]
+}
+report_timing_as_is eco
+write_eco_report $::env(REPORT_DIR)/eco.txt $repairs $before $after $changes $layout $new_layout
