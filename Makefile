@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include model/model.mk
 include checks/checks.mk
 
@@ -20,6 +21,7 @@ help:
 	@echo "make model          protocol and pipeline models (outside CI)"
 	@echo "make ci             what CI runs"
 	@echo "make signoff        both levels to GDS, the sign-off command on each, and the own checks"
+	@echo "make handoff        views of both levels from their final databases, checked, with a manifest"
 
 bench:
 	$(SIGNOFF) run signoff/link_bank.toml --only lock,design,bench --out build/signoff/link_bank.bench

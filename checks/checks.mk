@@ -138,7 +138,7 @@ netlist-latency-bad: $(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
 .PHONY: checks checks-bad
 checks: scan-shift reset-x slvt-share netlist-latency
-checks-bad: scan-shift-bad reset-x-bad slvt-share-bad netlist-latency-bad flat-timing-bad clock-figures-bad transmit-budget-bad
+checks-bad: scan-shift-bad reset-x-bad slvt-share-bad netlist-latency-bad flat-timing-bad clock-figures-bad transmit-budget-bad handoff-checks-bad
 
 # transmit words against the clock at the clk_ln pin
 BUDGET_BUILD = $(CHECKS_BUILD)/transmit_budget

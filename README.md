@@ -66,6 +66,7 @@ Figures marked as estimates rest on the memories' typical-only timing views.
     make THREADS=8 link_bank-final   both levels to GDS (about 10 minutes on 8 threads)
     make signoff               both levels to GDS, the sign-off command on each, and the own checks
     make checks-bad            the own checks on their faulty inputs
+    make THREADS=8 handoff     views of both levels for integration, checked, with a manifest
     make model                 protocol and pipeline models (outside CI)
     make ci                    what CI runs (`bash .ci/run`)
 
@@ -82,8 +83,8 @@ stamps record: keep `THREADS=8` for the flow.
 | `rtl/` | SystemVerilog RTL: `lane/`, `top/`, wrappers in `lib/`, the package `link_pkg.sv` |
 | `tb/`, `model/` | top-level testbench, unit benches, macro models, reference model, Murphi models |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, hold and routing scripts of each level |
-| `checks/` | the project's own checks: scan shift, four-state reset, SLVT share, latency on netlists, flat timing, clock figures, transmit budget |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, hold, routing and hand-off scripts of each level |
+| `checks/` | the project's own checks: scan shift, four-state reset, SLVT share, latency on netlists, flat timing, clock figures, transmit budget, hand-off views |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | implementation plan, interface specification, design review, protocol models |
 | `runs/` | run table, run records and report excerpts |
