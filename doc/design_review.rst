@@ -7,6 +7,11 @@ fix. A second review of the plan added cases SR-1 to SR-5, and later changes to 
 architecture are listed as AC-1 onwards with the same treatment. Times are in ns, with clk_q
 rising at 0, 4 and 8. A finding stays open until the test or run in the last column passes.
 
+The bench runs named below passed in the top sign-off of the layout of commit f6d9ec4, on the
+RTL and in gate-level simulation of the synthesized and routed netlists, and with both seeds
+where sign-off runs two. Sign-off checks are those of the same run. The protocol and pipeline
+models passed with no error (protocol and pipeline models, section Results).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 30 16
@@ -15,27 +20,28 @@ rising at 0, 4 and 8. A finding stays open until the test or run in the last col
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - DR-1
      - Frame n reads line X with zero bank latency and frame n+1 writes X. The write takes the
        write slot at 4, the read issues at 8 and reads at 10, so it returns the new data.
      - serious
      - A buffered write waits until every earlier read of its bank has issued.
-     - bench run ``ordering``, pipeline model
+     - bench run ``ordering`` (read then write in consecutive frames), pipeline model
    * - DR-2
      - The latest lane's entry completes at 5 or at 6 depending on the clk_ln phase of arrival.
        Both reads leave the east pins at the same time, so the latencies differ by 1000 ps.
      - serious
      - The transmit pad is the complement of the receive pad, so every read passes exactly one
        pad word.
-     - bench run ``latency`` on RTL and the routed netlist (spread 0 ps)
+     - bench run ``latency`` and ``make netlist-latency`` on the routed netlists of commit
+       f6d9ec4, spread 0 ps on both
    * - DR-3
      - With all resets released on one edge, the divider was held and neither divided domain
        saw an edge in reset. A 2 ns pulse on ``rst_q_n`` was missed.
      - serious
      - ``rst_ln_n`` clears the divider only in its first cycle. Each domain reset is held two
        cycles of its own clock after release.
-     - four-state reset simulation, bench run ``resets``
+     - ``make reset-x`` (the ``rst_q_n`` pulse counted), bench run ``resets``
    * - DR-4
      - A NAK decoded at T still lets reads issued at T-4, T and T+4 arrive with no word-time and
        no ring write, since the ring's one port is reading. A full ring dropped reserved lines
@@ -44,7 +50,8 @@ rising at 0, 4 and 8. A finding stays open until the test or run in the last col
      - A NAK stops reservations at once. The rewind starts at the first group boundary after
        the last reserved word-time. A new group is reserved only while unacknowledged and
        reserved groups number fewer than 64.
-     - bench run ``replay``, protocol model
+     - bench run ``replay`` (NAKs at every clk_fr phase, ring filled by withheld acks),
+       message model
    * - DR-5
      - Read B to the bank of read A, released 2 ns after A's head write, went through the tag
        macro and issued 4 ns later than A with no contention.
@@ -58,56 +65,60 @@ rising at 0, 4 and 8. A finding stays open until the test or run in the last col
      - serious
      - Line placement, the upstream multiplexer and replay control sit in the middle channel,
        and group and ring data run north and south over the macros on M5 and M7.
-     - top global route with no overflow and its congestion map
+     - sign-off ``routing`` (0 violations, 0 opens in 90,196 nets) after a global route
+       with no overflow
    * - DR-7
      - The receive ports met the lane pins at the die edge with no buffer of the top.
      - minor
      - A 3 um port strip west of the lane column holds the top's port buffers.
-     - top electrical check
+     - sign-off ``electrical``, item ``port_buffers`` (no port meets logic without a buffer)
    * - DR-8
      - The latency table counted the better clk_q phase of release.
      - minor
-     - The select row is 8 ns. The total is 36 ns with a 10 ns reserve.
-     - bench run ``latency``
+     - The select row is 8 ns, which covers the slower phase.
+     - bench run ``latency``, 35,000 ps at most against 46,000 ps
    * - DR-9
      - A bank-latency write decoded at 2 reached the issue register at 4.
      - minor
      - Superseded by AC-1, which removes that path.
-     - placed timing at SS
+     - closed with AC-1, bench run ``config``
    * - DR-10
      - One write per frame to group 2 filled both slots and reads always yielded.
      - minor
      - A read yields its slot at most once in a row. Excess writes wait under the host's write
        credits.
-     - bench run ``ordering``
+     - bench run ``ordering`` (a write stream to group 2 must not stop its reads)
    * - DR-11
      - In shift mode scan_clk skipped the divider on the clk_fr and clk_q paths but not on
        clk_ln, 100 to 150 ps apart at SS.
      - minor
      - A delay matched to the divider sits on the scan_clk inputs of the clk_fr and clk_q
        multiplexers.
-     - shift-mode hold at SS and FF in sign-off
+     - sign-off ``slack``, shift-mode hold +41.1 ps at SS and +7.2 ps at FF, and
+       ``make flat-timing``, shift-mode hold +4 ps at FF
    * - DR-12
      - The ring stored control words with their acks, so a replay re-sent a NAK that had since
        been resolved.
      - minor
      - The upstream multiplexer writes the current acks and credits into every outgoing control
        word.
-     - bench run ``replay``
+     - bench run ``replay`` (a downstream NAK, then an upstream NAK of the group that
+       carried it)
    * - SR-1
      - 128 reads to the four banks of one group arrive in about 37 clk_q cycles. The tag macro
        takes one write a cycle and the heads take 8, so about 83 tags had nowhere to go.
      - serious
      - A 16-entry staging FIFO per group ahead of the tag macro, bounded by per-group read
        credits that return as entries leave it. Later reads never pass entries waiting there.
-     - bench run ``ordering``, scheduler unit bench
+     - bench run ``ordering`` (128 reads to one group)
    * - SR-2
      - In a refresh stall, R0, W1 to W4 and R5 arrive for one bank. R5 yields once, then reads
        at 10 before W4 is written at 12, and returns the old line.
      - serious
      - A read issues only when every earlier write to its bank has reached the SRAM. The
        yield limit applies only to writes that the read does not depend on.
-     - bench run ``ordering``, pipeline model
+     - bench run ``ordering`` (refresh stalls hold reads while writes go on), pipeline
+       model
    * - SR-3
      - Upstream group g and the downstream frame carrying NAK g are both corrupted. Each side
        discards the other's out-of-sequence traffic and neither rewinds.
@@ -115,14 +126,14 @@ rising at 0, 4 and 8. A finding stays open until the test or run in the last col
      - Both ends act on the ack fields of every message with a good CRC, in or out of sequence.
        The host repeats a NAK until the missing group arrives, and unsequenced groups carry
        acks while new groups are held.
-     - bench run ``errors``, protocol model
+     - bench run ``errors`` (a NAK in out-of-sequence frames is acted on), message model
    * - SR-4
      - With 63 unacknowledged groups, a reservation two groups ahead passed the limit of 64
        while the group in between, with no lines, was still sent and stored.
      - serious
      - A group with no line is sent unsequenced and never stored, so only groups holding
        lines count towards the ring.
-     - bench run ``replay``, protocol model
+     - bench run ``replay``, message model
    * - SR-5
      - The transmit ports have 450 ps of output delay. With 600 ps of clk_ln insertion the
        retiming register launches after the data are due at the pin.
@@ -132,7 +143,10 @@ rising at 0, 4 and 8. A finding stays open until the test or run in the last col
        die size. Sign-off counts port budgets from the mean arrival at the registers and
        passes. Closing it needs the output delay stated against the block's clock, or a clock
        branch for the retiming registers exempt from the skew limit.
-     - ``transmit-budget`` check, which fails on the routed top
+     - Open. ``make transmit-budget`` fails on the layout of commit f6d9ec4 by 439.7 ps at
+       SS on all 512 transmit pins, and the row stands in the sign-off pending list. The
+       forwarded clocks of commit 58eeeec give the words a reference at their own pins and
+       have not yet been laid out.
    * - AC-1
      - The plan kept clk_q copies of the bank latency, loaded at the first clk_q edge after
        decode. A configuration packet in frame n and reads of frame n+1, released 2 ns later,
@@ -141,4 +155,4 @@ rising at 0, 4 and 8. A finding stays open until the test or run in the last col
      - The decoder computes each read's due time from its own latency register, so a packet
        applies exactly from the next frame. The scheduler keeps clk_q copies of the refresh
        settings only.
-     - bench run ``config``
+     - bench run ``config`` (a configuration packet applies to later frames only)

@@ -77,6 +77,134 @@ Levels and units
      - clk_ln
      - one register for every upstream bit at the east edge
 
+Sizes
+~~~~~
+
+The specification's limits plan 42,000 cells for the lane and 38,000 for the top's own logic,
+twice the estimates of 21,000 and 19,000. The measured sizes are those of the RTL
+of commit 5e8950a with a deskew depth of 15, synthesized and laid out by the flow of commit
+f6d9ec4. Synthesis names every register and macro after its unit, and the unit report of the
+flow gives each other cell the unit of the nearest register or macro that it drives. The
+routed counts leave out taps, fill, the lanes and the memories, as sign-off counts placed
+cells. Routed cells that only connect ports to the lanes are listed as port buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Registers
+     - Cells at synthesis
+     - Cells routed
+   * - block alignment
+     - ``u_aligner``
+     - 206
+     - 789
+     - 1,121
+   * - descrambler
+     - ``u_descrambler``
+     - 123
+     - 363
+     - 446
+   * - deskew buffer
+     - ``u_deskew``
+     - 2,812
+     - 8,472
+     - 9,821
+   * - receive CRC
+     - ``u_rx_crc``
+     - 64
+     - 846
+     - 858
+   * - transmit path, group CRC
+     - ``u_tx_crc``
+     - 162
+     - 1,143
+     - 1,630
+   * - transmit path, gearbox
+     - ``u_gearbox``
+     - 67
+     - 198
+     - 736
+   * - transmit path, scrambler
+     - ``u_scrambler``
+     - 192
+     - 1,481
+     - 1,648
+   * - tie and buffer at ``scan_out``
+     -
+     -
+     - 2
+     -
+   * - lane
+     -
+     - 3,626
+     - 13,294
+     - 16,260
+   * - clock and reset
+     - ``u_clock_reset``
+     - 42
+     - 151
+     - 323
+   * - frame receiver
+     - ``u_frame_rx``
+     - 1,586
+     - 3,514
+     - 6,400
+   * - command decoder
+     - ``u_decoder``
+     - 1,014
+     - 3,412
+     - 4,150
+   * - scheduler
+     - ``u_scheduler``
+     - 4,416
+     - 20,916
+     - 23,493
+   * - bank store
+     - ``u_bank_store``
+     - 6,360
+     - 10,129
+     - 28,555
+   * - response builder
+     - ``u_response``
+     - 1,174
+     - 1,598
+     - 3,461
+   * - replay ring
+     - ``u_replay``
+     - 1,072
+     - 7,547
+     - 11,554
+   * - transmit retiming
+     - ``u_tx_retime``
+     - 512
+     - 1,024
+     - 4,800
+   * - port buffers
+     -
+     -
+     -
+     - 844
+   * - top's own cells
+     -
+     - 16,176
+     - 48,291
+     - 83,580
+
+The top's own cell area is 8,081 um2 at synthesis and 12,630 um2 routed, and the lane's
+2,162 um2 and 2,704 um2. About 10,000 of the top's cells at synthesis are inverters, since
+the kit's only scan flop has an inverted output alone. The forwarded clocks of commit 58eeeec
+add one cell for each of their 16 outputs. Routing adds the clock trees and the buffers of
+timing and hold repair, 35,289 cells at the top, of which about half fall in the bank store.
+
+Sign-off counts the synthesized cells without buffers and ties against the planned figure of
+the limits and passes up to 1.5 times it. Its size check reports the lane as 13,292 cells
+(at most 63,000) with 42,000 planned, and the top as 48,208 cells (at most 57,000) with
+38,000 planned, the lanes not counted. Both pass. The top is 27% over its planned figure and
+2.5 times the estimate. With its eight lanes the block counts 154,544 cells by the same rule
+in the sign-off's level check, and 213,660 routed.
+
 Memories
 --------
 
