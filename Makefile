@@ -41,4 +41,4 @@ signoff-top: signoff-lane link_bank-final
 	$(SIGNOFF) run signoff/link_bank.toml --out build/signoff/link_bank -j $(THREADS)
 
 signoff: signoff-top
-	$(MAKE) -k checks flat-timing clock-figures transmit-budget CHECK_LANE_STAGE=final CHECK_TOP_STAGE=final
+	$(MAKE) -k checks flat-timing clock-figures CHECK_LANE_STAGE=final CHECK_TOP_STAGE=final

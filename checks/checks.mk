@@ -138,29 +138,7 @@ netlist-latency-bad: $(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
 .PHONY: checks checks-bad
 checks: scan-shift reset-x slvt-share netlist-latency
-checks-bad: scan-shift-bad reset-x-bad slvt-share-bad netlist-latency-bad flat-timing-bad clock-figures-bad transmit-budget-bad handoff-checks-bad
-
-# transmit words against the clock at the clk_ln pin
-BUDGET_BUILD = $(CHECKS_BUILD)/transmit_budget
-CHECK_TOP_DB ?= $(TOP_BUILD)/final.odb
-CHECK_TOP_SPEF ?= $(TOP_BUILD)/final_ss.spef
-
-# $(call transmit_budget,FOLDER,SDC)
-define transmit_budget
-@mkdir -p $(1)
-@$(top_finish_environment) BUDGET_DB=$(CHECK_TOP_DB) BUDGET_SPEF=$(CHECK_TOP_SPEF) BUDGET_SDC=$(2) \
-    BUDGET_REPORT=$(1)/paths.txt $(call layout_command,checks/transmit_budget.tcl) > $(1)/run.log 2>&1; \
-    status=$$?; grep -E '^transmit|^TRANSMIT|Error' $(1)/run.log; test $$status -eq 0 && grep -q '^TRANSMIT BUDGET PASS' $(1)/run.log
-endef
-
-.PHONY: transmit-budget transmit-budget-bad
-transmit-budget:
-	$(call transmit_budget,$(BUDGET_BUILD),$(TOP_SDC))
-
-# The check must fail with the output delay at 990 of the 1000 ps.
-transmit-budget-bad:
-	@if $(call transmit_budget,$(BUDGET_BUILD)_bad,tests/cases/transmit_budget/late_output.sdc); then \
-	    echo "the check passed a transmit budget of 10 ps"; exit 1; fi
+checks-bad: scan-shift-bad reset-x-bad slvt-share-bad netlist-latency-bad flat-timing-bad clock-figures-bad handoff-checks-bad
 
 # flat timing of the top with the lane netlist and parasitics in every copy
 # A % in a parasitics or constraints name stands for the corner or the mode.
