@@ -380,10 +380,30 @@ clock_tree_synthesis -clk_nets [lmap clock {clk_ln clk_fr clk_q} {[dict get $tre
 # equal trees
 # The three trees meet at every crossing, so the earlier ones get delay at their roots
 # until their mean arrivals at the slow corner are within one delay buffer of the latest.
+# Most clk_ln to clk_fr crossings lie inside the lanes, whose two trees are equally deep, so
+# clk_ln is matched to clk_fr at the lanes' pins rather than over all sinks; padding it to the
+# mean over all sinks put its lane pins 20 to 34 ps after clk_fr's.
+proc partition_mean {arrivals clock corner} {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} [dict get $arrivals $clock] {
+        if {[get_cells -quiet -filter "ref_name == $::env(DESIGN_PARTITION)" [file dirname $pin]] eq ""} continue
+        set sum [expr {$sum + [tcl::mathop::+ {*}[dict get $corners $corner]] / 2.0}]
+        incr count
+    }
+    if {!$count} {
+        error "clock: $clock reaches no partition"
+    }
+    return [expr {$sum / $count}]
+}
+
 proc tree_means {} {
     estimate_parasitics -placement
     set arrivals [clock_arrivals {clk_ln clk_fr clk_q}]
-    return [dict create {*}[concat {*}[lmap clock {clk_ln clk_fr clk_q} {list $clock [mean_arrival $arrivals $clock ss]}]]]
+    set means [dict create {*}[concat {*}[lmap clock {clk_fr clk_q} {list $clock [mean_arrival $arrivals $clock ss]}]]]
+    set lane_offset [expr {[partition_mean $arrivals clk_ln ss] - [partition_mean $arrivals clk_fr ss]}]
+    dict set means clk_ln [expr {[dict get $means clk_fr] + $lane_offset}]
+    return $means
 }
 
 set means [tree_means]

@@ -228,7 +228,10 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # the retiming strip, and splits there to the northern and southern lanes.
 set trunk_start [new_net tx_clk_root]
 set tap_buffer [new_cell $forward_driver tx_clk_tap [expr {$root_x - 2.0}] [expr {$root_y + 2 * $row_height}]]
-[pin_term $tap_buffer input] connect $root_net
+# It taps clk_ln ahead of the root multiplexer, whose delay the window at FF cannot spare;
+# the forwarding gates hold the copies low in shift mode all the same.
+set lane_input [[$root_multiplexer findITerm A1] getNet]
+[pin_term $tap_buffer input] connect $lane_input
 [pin_term $tap_buffer output] connect $trunk_start
 $root_group addInst $tap_buffer
 set trunk_end_x [expr {$core_x1 - 8.0}]
