@@ -18,7 +18,9 @@ This document specifies what is seen at the ports of both levels.
 Top-level ports
 ---------------
 
-Functional inputs are sampled, and outputs launched, on the rising edge of clk_ln.
+Functional inputs are sampled, and outputs launched, on the rising edge of clk_ln. The words of
+each lane are timed at the pins against that lane's forwarded copies of clk_ln
+(`Word interface timing`_).
 
 .. list-table::
    :header-rows: 1
@@ -37,13 +39,23 @@ Functional inputs are sampled, and outputs launched, on the rising edge of clk_l
    * - ``rx_data_0`` to ``rx_data_7``
      - in
      - 64 each
-     - clk_ln
+     - rx_clk_k
      - raw downstream word of lane k, one per cycle
+   * - ``rx_clk_0`` to ``rx_clk_7``
+     - out
+     - 1 each
+     -
+     - copy of clk_ln on which the SerDes launches lane k's receive words, low while scan_mode is 1
    * - ``tx_data_0`` to ``tx_data_7``
      - out
      - 64 each
-     - clk_ln
+     - tx_clk_k
      - scrambled upstream word of lane k, one per cycle, from a register
+   * - ``tx_clk_0`` to ``tx_clk_7``
+     - out
+     - 1 each
+     -
+     - copy of clk_ln on which the SerDes samples lane k's transmit words, low while scan_mode is 1
    * - ``rst_ln_n``
      - in
      - 1
@@ -260,6 +272,47 @@ and count w without wrapping. An edge inside the block is named by the word-time
 there, so edge I is at t0 + I and starts the clk_fr cycle in which frame_time = I / 2.
 Word-time w is on the east pins in the clk_ln cycle that starts at t0 + w + 6 + p, where p is
 the transmit pad (`Training`_).
+
+Word interface timing
+---------------------
+
+The SerDes runs each lane's words on copies of clk_ln that the block forwards beside that lane's
+pins: rx_clk_k on the west edge in the middle of rx_data_k, and tx_clk_k on the east edge in the
+middle of tx_data_k. Each copy leaves the block with part of its clock tree's insertion delay, so
+the budgets below count from the forwarded clock's rising edge at its pin, and no budget assumes
+an insertion delay at the clk_ln pin. The forwarded clocks run at clk_ln's frequency with a phase
+to clk_ln that is fixed by the layout. Cycle numbering in this document is unchanged: the word
+that the SerDes launches on the rx_clk_k edge that follows clk_ln port edge i is the word of
+cycle i, and the transmit word of cycle i is sampled on the tx_clk_k edge that follows clk_ln port
+edge i + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Port
+     - Reference
+     - Requirement
+   * - ``rx_data_k``
+     - rising edge of rx_clk_k at its pin
+     - The SerDes launches each word on an rx_clk_k edge and holds it stable from 400 ps after
+       that edge until the next edge (input delay 0 to 400 ps). The block captures it with that
+       next edge.
+   * - ``tx_data_k``
+     - rising edge of tx_clk_k at its pin
+     - The block launches each word so that it is stable from 450 ps before a tx_clk_k edge until
+       30 ps after it. The SerDes samples it on that edge and needs at most 450 ps of setup and
+       30 ps of hold at the pins (output delay 450 ps, minimum output delay -30 ps).
+
+The SerDes owns everything beyond the pins. Its receive launch path and its transmit capture
+flops must meet the figures above at the pins, including its own distribution of rx_clk_k and
+tx_clk_k from the pin, which is why each lane and direction has a clock of its own. It moves
+words between the forwarded clocks and its own PLL clock through an elastic buffer, since the
+phase between them is fixed but not known before the layout is done. The 400 ps and 450 ps
+budgets count from the forwarded clock pins at every corner, and setup and hold are signed off
+with 30 ps and 10 ps of uncertainty on each forwarded clock.
+
+While scan_mode is 1 every forwarded clock is held low, so the SerDes never sees scan_clk.
 
 Downstream lanes
 ----------------
