@@ -788,6 +788,9 @@ Requests that meet on one resource
        waits in the write buffer of its group until every earlier read of its bank has issued.
    * - two writes of one line
      - They are performed in frame order.
+   * - frames with one sequence number
+     - The first one accepted is executed. Every later one is out of sequence, so it is
+       discarded and sets ds_nak (`Downstream frames`_).
    * - two reads of one bank, of one line or two
      - They are returned in the order of acceptance.
    * - reads of different banks
@@ -807,7 +810,14 @@ Requests that meet on one resource
        during the hold-off (`Upstream groups and rewind`_).
    * - configuration packet and reads
      - Each setting applies as given in `Configuration registers`_, and reads already accepted
-       keep their due time. A packet does not delay, drop or reorder any command.
+       keep their due time. A read in the frame that carries a latency packet for its bank
+       uses the earlier latency. A packet does not delay, drop or reorder any command.
+   * - two configuration packets to one register
+     - The packet of the later frame is the one that stays.
+   * - reads held by a refresh stall
+     - When the stall ends, each group issues its held reads in the order of due time, the
+       lower bank first on a tie and the reads of one bank in the order of acceptance. Writes
+       are not held (`Refresh`_).
    * - full write buffer
      - The write is dropped and sets credit_error (`Credits`_). Its line keeps its data, and
        later reads of its bank do not wait for it.
@@ -822,6 +832,11 @@ Requests that meet on one resource
        and then credits back up to the host. Nothing is lost.
    * - frame during a domain reset
      - The frame is refused (`Resets`_).
+   * - frame accepted before a clk_q domain reset and released during it
+     - Its reads are discarded unless they issued, as for every read accepted before the reset.
+       Its write is performed, and later reads of the line return the written data.
+   * - reset inputs low at the same time
+     - Each domain reset follows the union of the requests that drive it (`Resets`_).
 
 Resets
 ------
@@ -833,7 +848,9 @@ stays asserted for two further cycles of that clock after the last cycle in whic
 request. The requests are stretched to two clk_ln cycles for clk_fr and four for clk_q, so a
 one-cycle pulse on any input resets each of its domains for three cycles of the domain clock. In
 the following table a and b are the first and last clk_ln edges at which the input is sampled
-low. After rst_ln_n the clk_fr and clk_q edges are those of the new divider phase.
+low. When more than one input is low at a time, each domain reset follows the union of the
+requests that drive it, and a and b are taken over that union. After rst_ln_n the clk_fr and
+clk_q edges are those of the new divider phase.
 
 .. list-table::
    :header-rows: 1
@@ -873,9 +890,9 @@ low. After rst_ln_n the clk_fr and clk_q edges are those of the new divider phas
        builder, replay ring, sequence numbers, credit counters, credit_error, sched_resets
      - block alignment, deskew entry writes, the divider, frame_time, the contents of the data
        SRAMs
-     - all ones on every upstream lane from 4 ns after the clk_fr domain reset is asserted
-       until 4 ns after it is released, then groups with trained = 0, and training
-       (`Training`_)
+     - all ones on every upstream lane in the clk_ln cycles that start from 4 ns after the
+       clk_fr domain reset is asserted to 3 ns after it is released, then groups with
+       trained = 0, and training (`Training`_)
    * - rst_q_n
      - the scheduler: staging FIFOs, bank queues and heads, refresh counter, issue
      - everything else, including configuration, buffered writes, sequence state and credits
@@ -920,6 +937,9 @@ Simulation notes
   clk_fr domain reset, so a testbench writes every line before reading it.
 * A one-cycle rst_ln_n pulse with clk_ln running initializes the block from power-up in
   four-state simulation.
-* scan_mode and scan_en are held at 0 in functional simulation.
+* scan_en is held at 0 in functional simulation. scan_mode can be high with scan_clk running
+  before the first block reset, which then initializes the block as from power-up.
+* The forwarded clocks rx_clk_k and tx_clk_k are taken from the clk_ln trunk, so they switch
+  40 ps after the clk_ln port edge. A testbench compares them with clk_ln away from the edges.
 * After a block reset, alignment and training take up to about 5.5 µs, which a testbench allows
   for before it expects trained = 1.

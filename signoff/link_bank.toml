@@ -77,3 +77,11 @@ reason = "its simulation delay puts the divided clocks in the same time step as 
 [[mutants.keep]]
 module = "clock_delay"
 reason = "its simulation delay matches the divider's on the clk_ln trunk"
+
+[[fault]]
+patch = "tests/cases/forwarded_clocks/enable_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/forwarded_clocks/enable_high.patch"
+fails = "bench"
