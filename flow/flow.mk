@@ -477,7 +477,8 @@ $(TOP_BUILD)/shift_hold.odb: $(TOP_BUILD)/shift_hold.stamp
 
 top_route_environment = $(top_backend_environment) SDC_FILE=$(TOP_FLOW_SDC) CLOCK_ROUTING_LAYERS=$(TOP_CLOCK_ROUTING_LAYERS) \
     ROUTING_ADJUSTMENT=0.15 SETUP_MARGIN=20 HOLD_MARGIN=15
-top_eco_environment = $(top_route_environment) ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
+top_eco_environment = $(top_route_environment) ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
+    CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_SL
 top_finish_environment = $(top_backend_environment) SDC_FILE=$(TOP_FLOW_SDC) FILL_CELLS="$(TOP_FILL_CELLS)"
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/shift_hold.odb $(TOP_FLOW_SDC) flow/link_bank/route.tcl flow/link_bank/route_areas.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
@@ -488,7 +489,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	@$(call check_layout_log,$(TOP_BUILD)/route.log)
 
 # repair on extracted wires, with incremental routing
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_FLOW_SDC) flow/link_bank/eco.tcl flow/common/eco.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_FLOW_SDC) flow/link_bank/eco.tcl flow/link_bank/forward_trim.tcl flow/common/eco.tcl $(TOP_COMMON) FORCE
 	$(call content_stamp,$(top_eco_environment))
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	@echo "link_bank: ECO"

@@ -166,7 +166,8 @@ proc router_violations {file} {
 
 proc write_eco_report {file repairs before after changes old_layout new_layout} {
     set names [dict create design "slew, capacitance and fanout limits" \
-        setup "setup to $::env(SETUP_MARGIN) ps" hold "hold to $::env(HOLD_MARGIN) ps"]
+        setup "setup to $::env(SETUP_MARGIN) ps" hold "hold to $::env(HOLD_MARGIN) ps" \
+        forwarded "transmit clocks centred in their windows"]
     if {[llength $repairs]} {
         set lines [list "repairs: [join [lmap repair $repairs {dict get $names $repair}] {, }]"]
     } else {

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/eco.tcl
+source flow/link_bank/forward_trim.tcl
 
 set ::clock_tree_built 1
 read_stage route
@@ -15,12 +16,27 @@ set before [eco_figures]
 set layout [layout_snapshot]
 set repairs [repairs_needed $before]
 
+# transmit clocks
+set transmit [transmit_margins]
+lassign [transmit_trim_count $transmit] trim trimmed_margin
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_extraction route
+puts [format "eco: transmit clocks, setup margin %s, hold margin %s, delay cell %s ps; %d cells leave %.1f ps" \
+    [dict get $transmit setup] [dict get $transmit hold] [dict get $transmit step] $trim $trimmed_margin]
+if {$trim} {
+    lappend repairs forwarded
+}
+
 file delete $::env(REPORT_DIR)/eco_drc.rpt
 set after $before
 set new_layout $layout
 set changes [layout_changes $layout $layout]
 if {[llength $repairs]} {
     global_route -start_incremental
+    if {"forwarded" in $repairs} {
+        add_transmit_delays $trim
+    }
     if {"design" in $repairs} {
         repair_design
     }
