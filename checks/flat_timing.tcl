@@ -85,11 +85,35 @@ foreach sdc $::env(FLAT_SDC) {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-with_output_to_variable gaps {check_setup -unconstrained_endpoints -no_clock}
-set gaps [string trim $gaps]
-foreach line [split $gaps \n] {
-    lappend problems "constraints: $line"
+# The forwarded clocks' ports are where their clocks start, which the timer leaves out of
+# output delays, so they do not count as unconstrained.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_ports -quiet [get_full_name $source]] ne ""} {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
 }
+with_output_to_variable gaps {check_setup -unconstrained_endpoints -no_clock -verbose}
+set heading ""
+set names {}
+foreach line [concat [split $gaps \n] [list "Warning: end"]] {
+    if {[regexp {^Warning: There (is|are) [0-9]+ (.*)$} $line -> verb what] || $line eq "Warning: end"} {
+        if {[llength $names]} {
+            lappend problems "constraints: [llength $names] $heading: [join [lrange $names 0 4] {, }]"
+        }
+        set heading [expr {$line eq "Warning: end" ? "" : $what}]
+        set names {}
+    } elseif {[regexp {^\s+(\S+)} $line -> name]} {
+        if {$name ni $clock_ports} {
+            lappend names $name
+        }
+    } elseif {[string trim $line] ne ""} {
+        lappend problems "constraints: $line"
+    }
+}
+set gaps [join [lmap problem $problems {expr {[string match "constraints:*" $problem] ? $problem : [continue]}}] \n]
 
 # The clock figures stop here and take the same design.
 if {[info exists flat_load_only]} {

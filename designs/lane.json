@@ -34,6 +34,7 @@
     "files": [
       "rtl/lib/clock_buffer.sv",
       "rtl/lib/clock_delay.sv",
+      "rtl/lib/clock_enable.sv",
       "rtl/lib/clock_gate.sv",
       "rtl/lib/clock_mux.sv",
       "rtl/lib/sram_128x64.sv",
