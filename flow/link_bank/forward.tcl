@@ -108,6 +108,8 @@ proc strip_port_buffers {gate port_net} {
 }
 
 # a chain of cells at given places, from one net to another, named PREFIX_1 and on
+# Nets take names of their own, since a net named like an instance reads back from SPEF as
+# that instance's pins.
 proc build_chain {prefix cells from to} {
     set net $from
     set count [llength $cells]
@@ -121,7 +123,7 @@ proc build_chain {prefix cells from to} {
         if {$index == $count} {
             set net $to
         } else {
-            set net [new_net ${prefix}_$index]
+            set net [new_net ${prefix}_net_$index]
         }
         [pin_term $inst output] connect $net
         lappend made $inst

@@ -83,9 +83,9 @@ proc add_transmit_delays {count} {
     unset_dont_touch [$tap getName]
     unset_dont_touch [get_nets [$trunk getName]]
     $output disconnect
-    set net [odb::dbNet_create $block tx_clk_trim_0]
+    set net [odb::dbNet_create $block tx_clk_trim_net_0]
     $output connect $net
-    set nets [list [$trunk getName] tx_clk_trim_0]
+    set nets [list [$trunk getName] tx_clk_trim_net_0]
     set added {}
     for {set index 1} {$index <= $count} {incr index} {
         set inst [odb::dbInst_create $block $master tx_clk_trim_$index]
@@ -93,8 +93,8 @@ proc add_transmit_delays {count} {
         if {$index == $count} {
             set net $trunk
         } else {
-            set net [odb::dbNet_create $block tx_clk_trim_$index]
-            lappend nets tx_clk_trim_$index
+            set net [odb::dbNet_create $block tx_clk_trim_net_$index]
+            lappend nets tx_clk_trim_net_$index
         }
         [$inst findITerm Y] connect $net
         place_inst -name tx_clk_trim_$index -location [list [expr {$x + ($index - 1) * 1.0}] $y] -status PLACED
