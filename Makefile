@@ -11,6 +11,8 @@ include flow/handoff.mk
 include checks/checks.mk
 
 SIGNOFF ?= signoff
+# Each whole run writes its figures to runs/signoff.csv, which the record check compares.
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: help bench early ci signoff signoff-lane signoff-top
 help:
@@ -35,10 +37,10 @@ ci:
 # Every level to GDS from a clean checkout, the sign-off command on the lane and then on the
 # top, and the project's own checks on the routed netlists. Run outside CI.
 signoff-lane: lane-final lane-views
-	$(SIGNOFF) run signoff/lane.toml --out build/signoff/lane -j $(THREADS)
+	$(SIGNOFF) run signoff/lane.toml --out build/signoff/lane -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-lane link_bank-final
-	$(SIGNOFF) run signoff/link_bank.toml --out build/signoff/link_bank -j $(THREADS)
+	$(SIGNOFF) run signoff/link_bank.toml --out build/signoff/link_bank -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-top
 	$(MAKE) -k checks flat-timing clock-figures CHECK_LANE_STAGE=final CHECK_TOP_STAGE=final
