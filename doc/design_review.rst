@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. Each finding below was worked through as a concrete case, and the plan now carries the
-fix. A second review of the plan added cases SR-1 to SR-5, and later changes to the
-architecture are listed as AC-1 onwards with the same treatment. Times are in ns, with clk_q
+fix. A second review of the plan added cases SR-1 to SR-5, a review of the port timing change
+added PT-1 to PT-3, and later changes to the architecture are listed as AC-1 onwards with
+the same treatment. Times are in ns, with clk_q
 rising at 0, 4 and 8. A finding stays open until the test or run in the last column passes.
 
 The bench runs named below passed in the top sign-off of the layout of commit f6d9ec4, on the
@@ -138,15 +139,35 @@ models passed with no error (protocol and pipeline models, section Results).
      - The transmit ports have 450 ps of output delay. With 600 ps of clk_ln insertion the
        retiming register launches after the data are due at the pin.
      - serious
-     - Open. The plan derives the budget: the retiming register must be clocked within about
-       230 ps of the edge at the clk_ln pin, which no tree after the divider gives at this
-       die size. Sign-off counts port budgets from the mean arrival at the registers and
-       passes. Closing it needs the output delay stated against the block's clock, or a clock
-       branch for the retiming registers exempt from the skew limit.
-     - Open. ``make transmit-budget`` fails on the layout of commit f6d9ec4 by 439.7 ps at
-       SS on all 512 transmit pins, and the row stands in the sign-off pending list. The
-       forwarded clocks of commit 58eeeec give the words a reference at their own pins and
-       have not yet been laid out.
+     - The SerDes takes each lane's words on forwarded copies of clk_ln (rx_clk_k, tx_clk_k),
+       and the port delays count from those pins. The earlier reading, against the clk_ln
+       pin, is missed by at least 82 ps even by a trunk to the retiming registers alone
+       (implementation plan, Forwarded clocks).
+     - sign-off's port timing on ``rx_data_*`` and ``tx_data_*`` at SS and FF; floor run
+       ``make link_bank-transmit-floor``
+   * - PT-1
+     - One transmit clock for 280 um of pins leaves the SerDes without hold: its capture flops
+       for the outer lanes see the edge about 40 ps later at FF than the pin.
+     - serious
+     - One forwarded clock per lane and direction, in the middle of that lane's pins. The
+       interface specification states the SerDes's launch window, hold and transfer to its
+       PLL clock, and the SDC gives its 30 ps hold as a -30 ps minimum output delay.
+     - sign-off's port timing at SS and FF on the transmit and receive words
+   * - PT-2
+     - An input delay against rx_clk gets no common-path credit, so the 5% derates act on the
+       whole insertion and receive hold fails on every input.
+     - serious
+     - Each rx_clk_k leaves lane k's clock pin through delay cells until the hold bound with
+       the derates is cleared by 20 ps at SS and FF; tx_clk_k is placed in its window the same
+       way (implementation plan, Forwarded clocks).
+     - sign-off's hold at SS and FF on ``rx_data_*`` and ``tx_data_*``
+   * - PT-3
+     - The forwarded clock ports toggle unconstrained in shift mode.
+     - serious
+     - scan_mode holds every forwarded clock low through the enable of its clock buffer
+       wrapper.
+     - sign-off's constrained check in shift mode; every bench run checks the ports low
+       while scan_mode is 1, and the two listed faults of the enable fail the bench
    * - AC-1
      - The plan kept clk_q copies of the bank latency, loaded at the first clk_q edge after
        decode. A configuration packet in frame n and reads of frame n+1, released 2 ns later,

@@ -257,7 +257,8 @@ document are in ns at clk_ln port edges. A block reset sets the divider phase. W
 first clk_ln edge at which rst_ln_n is sampled low, the divider is cleared at a + 2, clk_fr and
 clk_q rise together at a + 3, and from then on clk_fr rises every 2 ns and clk_q every 4 ns,
 during the reset and after it. rst_fr_n and rst_q_n do not touch the divider. In scan mode all
-three clocks are taken from scan_clk, and shift mode is outside this specification.
+three clocks are taken from scan_clk and every forwarded clock is held low. Shift mode is
+otherwise outside this specification.
 
 frame_time is an internal 16-bit count of clk_fr cycles that sets the upstream group grid and
 the due times. The block reset holds it at 0. When b is the last clk_ln edge at which rst_ln_n

@@ -266,6 +266,12 @@ words' input buffers. The lane corners stand on a 0.432 x 2.16 um step, so that
 their pins and rows fall on the top's M4 and M5 tracks and rows. The 3% static IR drop is
 shared as 1% inside a lane and 2% on the top's grid, since the two drops add.
 
+Receive words enter on the west edge opposite their lane and transmit words leave on the east
+edge in eight bands, lane 0 northmost. Each lane's forwarded clocks stand in the middle of its
+words (rx_clk_k on the west edge, tx_clk_k on the east edge), so that the SerDes's own
+distribution from the pin stays short. Resets and scan ports are on the north edge and clk_ln
+in the middle of the west edge.
+
 Clocks and resets
 -----------------
 
@@ -288,6 +294,14 @@ Clocks and resets
      - divider flop, divide by 4, generated on the buffer after it
      - 4.0 ns
      - 120 ps
+   * - rx_clk_0 to rx_clk_7
+     - clk_ln at lane k's clock pin, forwarded to the west edge
+     - 1.0 ns
+     - 30 ps
+   * - tx_clk_0 to tx_clk_7
+     - clk_ln ahead of the root multiplexer, forwarded to the east edge
+     - 1.0 ns
+     - 30 ps
    * - scan_clk
      - port ``scan_clk``, north edge
      - 10 ns
@@ -346,35 +360,107 @@ cells are SLVT, and the divider path, 204 ps on the top routed from commit 5e895
 161 ps. With inverters allowed in the trees as well, the mean insertion at SS went from 664 ps
 for all three clocks on that layout (the flow's report) to between 528 and 604 ps (clk_ln),
 537 and 602 ps (clk_fr) and 546 and 610 ps (clk_q) by the flat clock figures, over builds
-with the same settings. The tree builder chooses its own levels, and its result moved by up
-to 80 ps with small changes of the netlist, so clk_ln's 600 ps is not held with margin. A
-lockup latch that hangs on the root net stands at the root, since one left beside its chain
-drew that net 130 um across the die and slowed the divider flops' clock; the layout of commit
-f6d9ec4 gives 592 ps (clk_ln) and 566 ps (clk_fr and clk_q). The longest route from the root is about 420 um, which
-repeaters on M5 cover in about 150 ps, so the tree's depth, not the distance, sets most of
-the rest.
+with the same settings. A lockup latch that hangs on the root net stands at the root, since
+one left beside its chain drew that net 130 um across the die and slowed the divider flops'
+clock.
 
-Transmit port budget
-~~~~~~~~~~~~~~~~~~~~
+The lanes' own clk_ln and clk_fr trees are equally deep, and most crossings between the two
+clocks lie inside the lanes, but the flow used to pad clk_ln until its mean over all sinks
+equalled clk_fr's, which put its lane pins 20 to 34 ps after clk_fr's. clk_ln is now matched
+to clk_fr at the lanes' pins and clk_q to clk_fr over all sinks. The clk_fr tree, ten levels
+deep over the bank store's gated branches, then sets the depth of all three.
 
-The transmit words have 450 ps of output delay and clk_ln has 30 ps of setup uncertainty, so
-a word must reach its pin 520 ps after the clk_ln edge at the clk_ln pin. Insertion delay to
-the retiming register, its clock-to-output delay, the output buffer and the wire all come out
-of that at SS, each late by the 5% derate. The retiming registers stand in the strip at the
-east edge, about 370 um from the root, and their clock-to-pin path takes about 270 ps on the
-routed top, so the register would have to be clocked within about 225 ps of the pin edge
-instead of the 540 to 770 ps that it gets. The whole clk_ln domain shares that figure through its
-100 ps skew limit, and the divided clocks through the crossing limit, which no tree across
-this die meets after the divider. The routed top misses the budget by 468 ps on every
-transmit pin.
+.. list-table:: Flat clock figures at SS, nominal delays, lane flops included, ps
+   :header-rows: 1
 
-Sign-off counts the port budgets from the mean clock arrival at the registers, so it passes
-the transmit words as long as the link partner samples against a clock that is delayed like
-the block's own. The check ``transmit-budget`` times them against the edge at the pin and
-reports the miss. Closing it needs a change of the specification: either the output delay is
-given against the block's clock at the retiming registers, as a forwarded or deskewed clock
-would give it, or the retiming registers get a clock branch of their own, exempt from the
-skew limit, with the lane-to-retiming paths timed against it.
+   * - Layout
+     - clk_ln
+     - clk_fr
+     - clk_q
+     - skew within a clock
+     - skew between clocks
+   * - commit f6d9ec4, matched over all sinks
+     - 591.8
+     - 565.9
+     - 565.5
+     - 57.8
+     - 53.6
+   * - commit 82e9009, matched at the lanes' pins
+     - 519.4
+     - 520.2
+     - 537.3
+     - 54.3
+     - 41.0
+
+The insertion figure is the mean over each clock's registers. The targets are 570 ps for
+clk_ln, 680 ps for the divided clocks and 90 ps of skew within and between the clocks at SS
+and FF, inside the specification's 600 ps, 715 ps and 100 ps. The trunks below the root are
+still the tree builder's own, so the figures are held by the flow's settings at a fixed thread
+count, which repeat exactly, rather than by scripted trunks.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+The word ports are timed at the SerDes against copies of clk_ln that leave beside each lane's
+pins (rx_clk_k and tx_clk_k, one for each lane and direction). A port delay against a
+forwarded clock earns no common-path credit for the trunk that it shares with the port
+registers, so the 5% derates act on the whole insertion of both, and each forwarded clock is
+placed by its own hold window. The clock step builds them after the trees, one corner at a
+time on nominal arrivals, since a generated clock's latency mixes the corners when both are
+loaded.
+
+A receive word is captured inside the lane, whose timing view asks for up to 120 ps (SS) and
+92 ps (FF) of hold after the edge at the lane's clock pin. With no minimum input delay, rx_clk_k
+must leave at least (1.05 (P + H) + 10) / 0.95 after the clk_ln pin, where P is the clock's
+arrival at the lane's pin and H the lane's hold. rx_clk_k therefore leaves from lane k's clock
+pin through delay cells until that bound is cleared by 20 ps at SS and FF, and the word's own
+input buffer adds to the margin. Setup pays for it out of the 600 ps that the 400 ps input delay
+leaves.
+
+A transmit word leaves a retiming register in the strip at the east edge. The SerDes's 30 ps of
+hold bounds tx_clk_k from above by (0.95 D - 40) / 1.05, where D is the earliest word at the
+pin, and the 450 ps output delay bounds it from below by (1.05 R + 150 + 480 - 1000) / 0.95,
+where R is the latest retiming register's clock and 150 ps covers its clock-to-output and port
+path. tx_clk_k must therefore leave well ahead of the retiming registers' clock, so its trunk
+taps clk_ln ahead of the root multiplexer, runs east along the clock channel with a repeater
+every 90 um, and splits to the northern and southern lanes at the strip.
+
+.. list-table:: Forwarded clocks at the clock step of commit 82e9009, nominal, ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference
+     - Leaves the pin
+     - Window or bound
+   * - rx_clk_0 to 7
+     - SS
+     - lane pins 386 to 398
+     - 616 to 629
+     - 25 to 27 ps beyond the hold bound plus 20 ps
+   * - rx_clk_0 to 7
+     - FF
+     - lane pins 237 to 254
+     - 400 to 417
+     - 5 to 7 ps beyond the hold bound plus 20 ps
+   * - tx_clk_0 to 7
+     - SS
+     - bounds 237 to 262 and 576 to 698
+     - 409 to 427
+     - 148 ps to the setup bound at worst
+   * - tx_clk_0 to 7
+     - FF
+     - bounds 17 to 52 and 341 to 418
+     - 298 to 312
+     - 32 ps to the hold bound at worst
+
+The specification's limits first timed the words against the clk_ln pin. A run on the placed
+layout (``make link_bank-transmit-floor``) gives the retiming registers the shortest clock the
+die allows, a trunk of their own from the pin buffer with no balance against the rest of
+clk_ln. Their clock arrives at 527 to 573 ps at SS, 602 ps with the derate, so the words would
+miss the 520 ps that the output delay and uncertainty leave by at least 82 ps even with no
+clock-to-output delay. No tree meets that reading, balanced or not, and the balanced trees of
+the earlier layouts missed it by 440 to 468 ps.
 
 Read latency
 ------------
