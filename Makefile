@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/pictures.mk
 -include model/model.mk
 include checks/checks.mk
 
