@@ -37,9 +37,9 @@ endef
 build_scan_shift = $(call build_netlist_bench,$(1),scan_shift_tb,$(3),checks/scan_shift_tb.sv $(MACRO_MODELS),$(4),CHAINS=$(2))
 # $(call scan_shift,FOLDER,NETLISTS)
 scan_shift = $(call run_simulation,$(1),scan_shift_tb,+flops=$$(python3 checks/netlist_cells.py flops $(2))) \
-    > $(1)/run.log 2>&1; grep -E '^chain|SCAN' $(1)/run.log; grep -q '^SCAN PASS' $(1)/run.log
+    > $(1)/run.log 2>&1; grep -E '^chain|^forwarded|SCAN' $(1)/run.log; grep -q '^SCAN PASS' $(1)/run.log
 
-.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad scan-shift-forwarded-bad
 scan-shift: scan-shift-lane scan-shift-top
 
 scan-shift-lane: $(CELL_MODELS) $(CHECK_LANE_NETLIST)
@@ -57,6 +57,14 @@ scan-shift-bad: $(CELL_MODELS) $(CHECK_LANE_NETLIST)
 	$(call build_scan_shift,$(CHECKS_BUILD)/scan_shift_bad/bench,1,$(CHECKS_BUILD)/scan_shift_bad/lane.v,SCAN_LANE)
 	@if $(call scan_shift,$(CHECKS_BUILD)/scan_shift_bad/bench,$(CHECKS_BUILD)/scan_shift_bad/lane.v); then \
 	    echo "the check passed a cut chain"; exit 1; fi
+
+# The check must fail on a copy of the top whose forwarding gates have their enable tied high.
+scan-shift-forwarded-bad: $(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)/scan_shift_forwarded_bad
+	@awk -f tests/cases/scan_shift/enable_high.awk $(CHECK_TOP_NETLIST) > $(CHECKS_BUILD)/scan_shift_forwarded_bad/top.v
+	$(call build_scan_shift,$(CHECKS_BUILD)/scan_shift_forwarded_bad/bench,$(CHECK_TOP_CHAINS),$(CHECKS_BUILD)/scan_shift_forwarded_bad/top.v $(CHECK_LANE_NETLIST))
+	@if $(call scan_shift,$(CHECKS_BUILD)/scan_shift_forwarded_bad/bench,$(CHECKS_BUILD)/scan_shift_forwarded_bad/top.v $(CHECK_LANE_NETLIST)); then \
+	    echo "the check passed forwarded clocks that toggle in shift mode"; exit 1; fi
 
 # four-state reset
 # The RTL runs with the kit's own cell models.
@@ -138,7 +146,7 @@ netlist-latency-bad: $(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
 .PHONY: checks checks-bad
 checks: scan-shift reset-x slvt-share netlist-latency
-checks-bad: scan-shift-bad reset-x-bad slvt-share-bad netlist-latency-bad flat-timing-bad clock-figures-bad handoff-checks-bad
+checks-bad: scan-shift-bad scan-shift-forwarded-bad reset-x-bad slvt-share-bad netlist-latency-bad flat-timing-bad clock-figures-bad handoff-checks-bad
 
 # flat timing of the top with the lane netlist and parasitics in every copy
 # A % in a parasitics or constraints name stands for the corner or the mode.

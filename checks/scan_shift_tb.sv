@@ -34,8 +34,15 @@ module scan_shift_tb;
     .scan_out (scan_out)
   );
 `else
+  // clk_ln keeps running while shifting, as a SerDes may drive it, so that the forwarded
+  // clocks are seen held low by scan_mode and not merely by a quiet clk_ln
+  logic       lane_clock = 1'b0;
+  wire [15:0] forwarded;
+
+  always #0.5 lane_clock = !lane_clock;
+
   link_bank dut (
-    .clk_ln    (1'b0),
+    .clk_ln    (lane_clock),
     .rx_data_0 (64'd0),
     .rx_data_1 (64'd0),
     .rx_data_2 (64'd0),
@@ -52,6 +59,22 @@ module scan_shift_tb;
     .tx_data_5 (),
     .tx_data_6 (),
     .tx_data_7 (),
+    .rx_clk_0  (forwarded[0]),
+    .rx_clk_1  (forwarded[1]),
+    .rx_clk_2  (forwarded[2]),
+    .rx_clk_3  (forwarded[3]),
+    .rx_clk_4  (forwarded[4]),
+    .rx_clk_5  (forwarded[5]),
+    .rx_clk_6  (forwarded[6]),
+    .rx_clk_7  (forwarded[7]),
+    .tx_clk_0  (forwarded[8]),
+    .tx_clk_1  (forwarded[9]),
+    .tx_clk_2  (forwarded[10]),
+    .tx_clk_3  (forwarded[11]),
+    .tx_clk_4  (forwarded[12]),
+    .tx_clk_5  (forwarded[13]),
+    .tx_clk_6  (forwarded[14]),
+    .tx_clk_7  (forwarded[15]),
     .rst_ln_n  (1'b1),
     .rst_fr_n  (1'b1),
     .rst_q_n   (1'b1),
@@ -65,6 +88,18 @@ module scan_shift_tb;
 
   int cycles;
   int flops;
+  int forwarded_samples;
+  int forwarded_high;
+
+  // forwarded clocks, sampled in every half period of clk_ln while shifting
+`ifndef SCAN_LANE
+  always @(lane_clock) begin
+    #0.25;
+    forwarded_samples++;
+    if (forwarded !== 16'd0)
+      forwarded_high++;
+  end
+`endif
   logic [CHAINS-1:0] sent[];
   logic [CHAINS-1:0] seen[];
   int length[CHAINS];
@@ -142,6 +177,15 @@ module scan_shift_tb;
       $display("chains hold %0d flops, the netlist %0d", total, flops);
       failures++;
     end
+
+`ifndef SCAN_LANE
+    if (forwarded_samples == 0 || forwarded_high != 0) begin
+      $display("forwarded clocks: not low in %0d of %0d samples", forwarded_high, forwarded_samples);
+      failures++;
+    end else begin
+      $display("forwarded clocks: low in all %0d samples", forwarded_samples);
+    end
+`endif
 
     if (failures != 0)
       $error("SCAN FAIL");
