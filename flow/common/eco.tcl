@@ -167,7 +167,8 @@ proc router_violations {file} {
 proc write_eco_report {file repairs before after changes old_layout new_layout} {
     set names [dict create design "slew, capacitance and fanout limits" \
         setup "setup to $::env(SETUP_MARGIN) ps" hold "hold to $::env(HOLD_MARGIN) ps" \
-        forwarded "transmit clocks centred in their windows"]
+        forwarded "transmit clocks centred in their windows" \
+        held "slews of the nets that scan_mode holds"]
     if {[llength $repairs]} {
         set lines [list "repairs: [join [lmap repair $repairs {dict get $names $repair}] {, }]"]
     } else {

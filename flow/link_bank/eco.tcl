@@ -16,6 +16,19 @@ set before [eco_figures]
 set layout [layout_snapshot]
 set repairs [repairs_needed $before]
 
+# nets held by scan_mode
+# Case analysis leaves the nets that scan_mode holds in functional mode untimed, so their
+# slews go unseen here, while sign-off's electrical check judges them: the forwarding gates'
+# shared enable reached 525 ps at SS against 320 ps. They are measured and repaired with
+# scan_mode free.
+unset_case_analysis [get_ports scan_mode]
+set held_slews [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_mode]
+puts "eco: $held_slews slew violations on nets that scan_mode holds"
+if {$held_slews} {
+    lappend repairs held
+}
+
 # transmit clocks
 set transmit [transmit_margins]
 lassign [transmit_trim_count $transmit] trim trimmed_margin
@@ -36,6 +49,11 @@ if {[llength $repairs]} {
     global_route -start_incremental
     if {"forwarded" in $repairs} {
         add_transmit_delays $trim
+    }
+    if {"held" in $repairs} {
+        unset_case_analysis [get_ports scan_mode]
+        repair_design
+        set_case_analysis 0 [get_ports scan_mode]
     }
     if {"design" in $repairs} {
         repair_design
@@ -65,5 +83,8 @@ if {[llength [dict get $changes nets]]} {
     read_extraction eco
     set after [eco_figures]
 }
+unset_case_analysis [get_ports scan_mode]
+puts "eco: [sta::max_slew_violation_count] slew violations left on nets that scan_mode holds"
+set_case_analysis 0 [get_ports scan_mode]
 report_timing_as_is eco
 write_eco_report $::env(REPORT_DIR)/eco.txt $repairs $before $after $changes $layout $new_layout
