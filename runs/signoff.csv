@@ -1,29 +1,29 @@
 name,figure,value
 lane,bench_upstream_lines_per_kframe,1750
-lane,cell_area_um2,2703.93
+lane,cell_area_um2,2704.3
 lane,core_area_um2,4159.35
 lane,die_area_um2,4560.71
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.014327
+lane,hold_slack_ns,0.014396
 lane,period_ns,1
-lane,power_mw,7.90461
-lane,setup_slack_ns,0.071219
+lane,power_mw,7.83089
+lane,setup_slack_ns,0.071068
 lane,synth_cells,13294
 lane,timed_endpoints,18590
-lane,wire_length_um,102760
+lane,wire_length_um,102765
 link_bank,bench_read_latency_max_ps,35000
 link_bank,bench_read_latency_spread_ps,0
 link_bank,bench_upstream_lines_per_kframe,1750
-link_bank,cell_area_um2,12629.9
+link_bank,cell_area_um2,12103.2
 link_bank,core_area_um2,154077
 link_bank,die_area_um2,157697
 link_bank,excepted_endpoints,0
 link_bank,exceptions,5
-link_bank,hold_slack_ns,0.007146
+link_bank,hold_slack_ns,0.011505
 link_bank,period_ns,1
-link_bank,power_mw,174.509
-link_bank,setup_slack_ns,0.105365
-link_bank,synth_cells,48291
-link_bank,timed_endpoints,92050
-link_bank,wire_length_um,1.84051e+06
+link_bank,power_mw,174.367
+link_bank,setup_slack_ns,0.096829
+link_bank,synth_cells,48391
+link_bank,timed_endpoints,92019
+link_bank,wire_length_um,1.80576e+06
