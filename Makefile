@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 # Each whole run writes its figures to runs/signoff.csv, which the record check compares.
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: help bench early ci signoff signoff-lane signoff-top
+.PHONY: help bench early ci signoff signoff-lane signoff-top signoff-checks
 help:
 	@echo "make bench          lock, design and bench checks of both levels"
 	@echo "make lane-place     lane through placement (lane-gpl stops after global placement)"
@@ -35,13 +35,17 @@ early: lane-place
 ci:
 	bash .ci/run
 
-# Every level to GDS from a clean checkout, the sign-off command on the lane and then on the
-# top, and the project's own checks on the routed netlists. Run outside CI.
+# Every level to GDS from a clean checkout, the sign-off command on each level, and the
+# project's own checks on the routed netlists. Run outside CI. With -j3 the two sign-offs and
+# the own checks run side by side once both levels are built.
+SIGNOFF_CORES ?= $(THREADS)
 signoff-lane: lane-final lane-views
-	$(SIGNOFF) run signoff/lane.toml --out build/signoff/lane -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/lane.toml --out build/signoff/lane -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-lane link_bank-final
-	$(SIGNOFF) run signoff/link_bank.toml --out build/signoff/link_bank -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-top: lane-final lane-views link_bank-final
+	$(SIGNOFF) run signoff/link_bank.toml --out build/signoff/link_bank -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff: signoff-top
+signoff-checks: lane-final lane-views link_bank-final
 	$(MAKE) -k checks flat-timing clock-figures CHECK_LANE_STAGE=final CHECK_TOP_STAGE=final
+
+signoff: signoff-lane signoff-top signoff-checks
