@@ -19,6 +19,9 @@ def worst_slacks(table):
         if fields[0] != "slack":
             continue
         check, slack, endpoint, startpoint = fields[2], float(fields[4]), fields[5], fields[6]
+        if check not in ("setup", "hold", "output setup", "output hold"):
+            continue
+        check = check.split()[-1]
         for direction, pattern, name in (("rx", RECEIVE, startpoint), ("tx", TRANSMIT, endpoint)):
             match = pattern.match(name)
             if match:
