@@ -84,6 +84,27 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 12,630 um2 own cells, 157,700 um2 die
 
+   * - `closure`_
+     - top, commit 82e9009
+     - detailed route, flat checks, ECO trim in a scratch copy
+     - flat +27.5 before the trim, +99.8 in the flow after
+     - 0
+     - flat +15 (FF)
+     - 0
+     - 0
+     - forwarded clocks, clk_ln 519.4 ps
+   * - `release_1.0`_
+     - both levels, commit 5c83183, fresh clone
+     - full sign-off; lane SIGNOFF PASS, also with --release; top 29 of 30 checks
+     - +96.8
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 12,103 um2 own cells, 157,697 um2 die
+
+.. _closure: closure.rst
+.. _release_1.0: release_1.0.rst
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_first_placement: top_first_placement.rst
 .. _lane_signoff: lane_signoff.rst

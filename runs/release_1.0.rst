@@ -1,0 +1,60 @@
+Release 1.0
+===========
+
+Release 1.0 is the block as built from a fresh clone with an empty ``build/`` link, signed off
+by the sign-off command under its release bars at both levels. Two clean-checkout runs were
+made. The first found one electrical miss at the top, the second carries its fix.
+
+First clean-checkout run, commit 5c83183
+----------------------------------------
+
+``make -j2 -k THREADS=8 signoff`` in a fresh clone, started at 03:32 UTC. Both levels were
+built to GDS, ECOs included, in about 8 minutes, the lane's sign-off took 7 minutes and the
+top's 104 minutes on 8 cores. The lane was then run again with ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup, hold
+   * - lane
+     - ``make signoff``, ``--record``
+     - SIGNOFF PASS, 26 checks
+     - +71.1 ps, +14.4 ps
+   * - lane
+     - ``signoff run signoff/lane.toml --release`` (14 minutes)
+     - SIGNOFF PASS, 27 checks
+     - +71.1 ps, +14.4 ps
+   * - link_bank
+     - ``make signoff``, ``--record``
+     - SIGNOFF FAIL: 29 checks passed, electrical failed
+     - +96.8 ps, +11.5 ps
+
+The top's electrical check found the forwarding gates' shared enable over the slew limit::
+
+    fail slew/func/SS: 8 pins over; worst u_forward_rx_0.u_cell/B 0.5255 ns (at most 0.32), load_slew39879/A 0.5255 ns (at most 0.32)
+
+scan_mode holds that net in functional mode, and case analysis left it untimed in the flow,
+so no repair saw it. The ECO stage now measures and repairs such nets with scan_mode free
+(commit 24b9e0f). On the same routed top it resized the enable's inverter, and the worst
+enable pin went to 241 ps by the flow's own extraction. Excerpts:
+``excerpts/clean_5c83183_link_bank.txt``, ``excerpts/clean_5c83183_lane.txt``; port slack
+of each lane: ``excerpts/clean_5c83183_ports.txt``; figures in ``signoff.csv``.
+
+The own checks did not run in this make, since the top's sign-off failed ahead of them. The
+scan shift check with the forwarded clocks held low was run on its routed netlists by hand
+(``runs/closure.rst``).
+
+Second clean-checkout run, commit af521f1
+-----------------------------------------
+
+A fresh clone of commit 24b9e0f was built with ``make -j2 THREADS=8 lane-views
+link_bank-final`` (5 minutes), brought to commit af521f1, which changes only
+``runs/signoff.csv`` and the Makefile's sign-off targets, and then run with
+``make -j3 -k THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release signoff``, which found every
+stage up to date and ran both sign-offs under the release bars and the own checks side by
+side, from 05:32 UTC.
+
+The verdicts of this run are recorded below when it ends.

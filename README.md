@@ -4,57 +4,64 @@ The link and bank-emulation block of a buffered memory module emulator, in ASAP7
 lane clock. It receives eight downstream lanes on its west edge, deskews them into one 1024-bit
 frame every 2 ns, decodes tagged reads, writes and configuration packets, emulates 16 banks in
 four groups over a 64 KB memory, and returns read lines with their tags and acks on eight
-upstream lanes on its east edge, with a replay ring for go-back-N recovery. It is built in two
-levels: the `lane` partition, hardened once and placed eight times, and the `link_bank` top with
-its 16 SRAM macros.
+upstream lanes on its east edge, with a replay ring for go-back-N recovery. Each lane's words
+are timed at the SerDes against copies of clk_ln that the block forwards beside that lane's
+pins (rx_clk_k, tx_clk_k). It is built in two levels: the `lane` partition, hardened once and
+placed eight times, and the `link_bank` top with its 16 SRAM macros.
 
-![Routed top level: lane column west, spine, data and ring SRAM rows north and south, middle channel](runs/link_bank_route.png)
+![Floorplan as built: lanes west, spine and clock root, ring, data and tag SRAMs, retiming strip east, pin groups on each edge](runs/link_bank_floorplan.png)
 
 ## Status
 
-The sign-off command passes at both levels. The lane gives SIGNOFF PASS with 26 checks
-(`runs/lane_signoff.rst`), and the top, on the layout of commit f6d9ec4, SIGNOFF PASS with
-29 checks: timing in both modes at SS, TT and FF, clocks, DRC, LVS, IR drop, routing,
-gate-level simulation, equivalence, coverage and mutants (`runs/top_signoff.rst`). The
-design is not signed off as a whole, because one of the project's own checks fails on that
-layout. Flat timing, clock figures, scan shift, four-state reset, SLVT share and latency on
-the routed netlists pass there. The failing check: the transmit words,
-timed against the clk_ln edge at its pin rather than the registers' mean clock arrival as
-sign-off times them, miss their budget by 440 ps. The specification's limits on that budget,
-on insertion and on skew cannot all hold on this die (plan, transmit port budget), so it is
-open in `signoff/pending` and needs a decision on the specification. clk_ln's insertion
-(591.8 ps against 600 ps) is met without margin. Figures of the top below come from commit
-f6d9ec4 unless a run names another.
+The design is **not yet signed off as a whole**. In the first clean-checkout run (commit
+5c83183) the lane gave SIGNOFF PASS, also under the release bars, and the top passed 29 of
+its 30 checks: its electrical check found the forwarding gates' shared enable at 525 ps of
+slew against 320 ps, a net that scan_mode holds and the flow therefore never timed. The ECO
+stage now repairs such nets (commit 24b9e0f). A second clean-checkout run with that fix,
+under the release bars at both levels, is recorded in `runs/release_1.0.rst`; this README
+gives its verdict once it has ended, and until then the top's verdict is the first run's.
 
-RTL freeze: the RTL is frozen at commit 5e8950a, the last change under `rtl/`. Coverage runs in
-CI from the freeze on. A later RTL change needs a reason from a report, a review or a failing
-test.
+The word ports are timed against the forwarded clocks at their pins and pass at every lane
+(`runs/excerpts/clean_5c83183_ports.txt`). Clock insertion now meets its margins: 519.4 ps
+for clk_ln against the 570 ps target, with clk_ln matched to clk_fr at the lanes' pins
+(`runs/closure.rst`). Open, and listed there: the clock trunks below the root are still the
+tree builder's, not scripted; the top's own cells exceed the specification's ceiling as the
+plan counts them (below); power and memory timing rest on typical-only SRAM views.
+
+RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded clocks (commit
+58eeeec, for the design review's SR-5). The layout picture is the floorplan as built;
+`runs/link_bank_clock.png` shows the top's clock trees.
+
+Figures below come from the clean-checkout run of commit 5c83183 (`runs/release_1.0.rst`),
+unless a row names another run. Later commits change documents, records and checks only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read latency, max | 46,000 ps | 35,000 ps (RTL and routed netlists) | bench `test=latency`, `make netlist-latency` |
-| Read latency, spread | 0 ps | 0 ps (RTL and routed netlists) | bench `test=latency`, `make netlist-latency` |
+| Read latency, max | 46,000 ps | 35,000 ps (RTL and netlists) | bench `test=latency`, sign-off `goals` |
+| Read latency, spread | 0 ps | 0 ps | bench `test=latency`, sign-off `goals` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | bench `test=workload` |
 | Coverage, lines and branches | 90% | 99.5% and 99.2% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | lane sign-off |
-| Lane: setup and hold slack | 0 ps | +71.2 ps, +14.3 ps | lane sign-off |
-| Lane: static IR drop | 1% | within 1% | lane sign-off |
-| Lane: cells | 42,000 ceiling, 21,000 estimate | 13,294 (deskew depth 15) | lane sign-off |
-| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,291, over the ceiling | top synthesis |
-| Top: sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top sign-off |
-| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +105.4 ps, +7.1 ps | top sign-off |
-| Top: static IR drop | 2% | within 2% (estimate) | top sign-off |
-| Top: DRC, LVS | no error beyond a stock block's | clean | top sign-off |
-| Top: clock-pin slew at TT | 60 ps | within | top sign-off |
-| Top: power, workload | none | 174.5 mW (estimate) | top sign-off |
-| Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +4 ps | `make flat-timing` |
-| clk_ln insertion at SS | 600 ps | 591.8 ps | `make clock-figures` |
-| clk_fr, clk_q insertion at SS | 715 ps | 565.9 ps, 565.5 ps | `make clock-figures` |
-| Skew within a clock, between clocks | 100 ps | 57.8 ps, 53.6 ps | `make clock-figures` |
-| Transmit words against the clk_ln pin | 520 ps | 960 ps (-440 ps) | `make transmit-budget` |
-| Scan shift, routed netlists | every chain | 8 top chains and the lane's pass | `make scan-shift` |
-| SLVT share | 32% | 0.5% | `make slvt-share` |
+| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; 27 under the release bars | lane sign-off |
+| Lane: setup and hold slack | 0 ps | +71.1 ps, +14.4 ps | lane sign-off |
+| Lane: cells | 42,000 ceiling | 13,294 at synthesis (size check: 13,292 of 63,000) | lane sign-off `size` |
+| Top: sign-off | SIGNOFF PASS | FAIL: 29 of 30 checks passed, electrical failed (fixed in 24b9e0f, second run in `runs/release_1.0.rst`) | top sign-off |
+| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +96.8 ps, +11.5 ps | top sign-off `slack` |
+| Receive words against rx_clk_k, each lane | 0 ps | setup +218.7 ps (SS), hold +83.8 ps (FF) at worst | top sign-off, `runs/port_slack.py` |
+| Transmit words against tx_clk_k, each lane | 0 ps | setup +96.8 ps (SS), hold +64.5 ps (FF) at worst | top sign-off, `runs/port_slack.py` |
+| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,391 at synthesis, over the ceiling as the plan counts; size check 48,317 (at most 57,000), passes | top synthesis, sign-off `size` |
+| Top: die area | 157,000 to 157,700 um2 | 157,697 um2 (561.6 x 280.8 um) | sign-off `goals` |
+| Top: static IR drop | 2% | 0.90% (VDD), 0.69% (VSS) | top sign-off `ir` |
+| Top: DRC, LVS | clean | clean | top sign-off |
+| Top: clock-pin slew at TT | 60 ps | 45.0 ps | top sign-off `clocks` |
+| Top: power, workload | none | 174.4 mW (estimate) | top sign-off `power` |
+| clk_ln insertion at SS, lane flops included | 570 ps (specification 600 ps) | 519.4 ps | `make clock-figures`, layout of 82e9009 |
+| clk_fr, clk_q insertion at SS | 680 ps (specification 715 ps) | 520.2 ps, 537.3 ps | `make clock-figures`, layout of 82e9009 |
+| Skew within a clock, between clocks, SS and FF | 90 ps (specification 100 ps) | 54.3 ps, 41.0 ps | `make clock-figures`, layout of 82e9009 |
+| Flat timing, both modes, SS and FF | 0 ps | setup +28 ps, hold +12 ps | `make flat-timing`, layout of 82e9009 before the transmit trim |
+| Scan shift, routed netlists | every chain, forwarded clocks low | 8 top chains of 5,648 flops and the lane's; clocks low in all 904,959 samples | `make scan-shift` |
+| SLVT share | 32% | 0.0% (lane), 1.3% (top's own cells), 0.5% (whole) | `make slvt-share`, release build |
+| CI | passes, about 20 minutes | 9 passed, 0 failed, 570 s (4 threads, commit 5c83183) | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing views.
 
@@ -63,10 +70,11 @@ Figures marked as estimates rest on the memories' typical-only timing views.
     make bench                 lock, design and bench checks of the top
     make lane-place            lane through placement
     make link_bank-place       top through placement
-    make THREADS=8 link_bank-final   both levels to GDS (about 10 minutes on 8 threads)
+    make THREADS=8 link_bank-final   both levels to GDS, ECO included (about 25 minutes on 8 threads)
     make signoff               both levels to GDS, the sign-off command on each, and the own checks
     make checks-bad            the own checks on their faulty inputs
     make THREADS=8 handoff     views of both levels for integration, checked, with a manifest
+    make link_bank-transmit-floor   the transmit words against the clk_ln pin on the shortest clock
     make model                 protocol and pipeline models (outside CI)
     make ci                    what CI runs (`bash .ci/run`)
 
@@ -76,6 +84,11 @@ those that Debian packages when they are missing, and stops with a message when 
 only with the machine is missing. Layout results depend on the thread count, which the build
 stamps record: keep `THREADS=8` for the flow.
 
+The resets are exercised by the bench runs `test=resets` and `test=resets,seed=2`: each of
+rst_q_n, rst_fr_n and rst_ln_n alone in mid-traffic, and a checked access in the first cycle
+after each reset ends. Every bench run checks the forwarded clocks against clk_ln and, in a
+shift-mode stretch at its start, held low.
+
 ## Contents
 
 | Folder | Contents |
@@ -83,9 +96,9 @@ stamps record: keep `THREADS=8` for the flow.
 | `rtl/` | SystemVerilog RTL: `lane/`, `top/`, wrappers in `lib/`, the package `link_pkg.sv` |
 | `tb/`, `model/` | top-level testbench, unit benches, macro models, reference model, Murphi models |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, hold, routing and hand-off scripts of each level |
-| `checks/` | the project's own checks: scan shift, four-state reset, SLVT share, latency on netlists, flat timing, clock figures, transmit budget, hand-off views |
+| `flow/` | floorplan, scan, power grid, placement, clock tree and forwarded clocks, hold, routing, ECO, pictures and hand-off scripts of each level |
+| `checks/` | the project's own checks: scan shift, four-state reset, SLVT share, latency on netlists, flat timing, clock figures, hand-off views |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | implementation plan, interface specification, design review, protocol models |
-| `runs/` | run table, run records and report excerpts |
+| `doc/` | interface specification, implementation plan, integration manual, design review, protocol models |
+| `runs/` | run table, run records, report excerpts and pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
