@@ -91,7 +91,7 @@ HANDOFF_CHECKS = build/checks/handoff
 check_liberty_views = VIEW_TOP=$(strip $(2)) VIEW_NETLIST=$(strip $(3)) VIEW_SDC=$(strip $(4)) VIEW_MODELS="$(5)" VIEW_LIBS="$(6)" \
     $(call run_openroad,checks/liberty_views.tcl,$(1))
 # $(call check_lef_ports,LOG,LEF,NETLIST,TOP)
-check_lef_ports = python3 checks/lef_ports.py $(2) $(3) $(4) > $(1) 2>&1; status=$$?; grep -iE '^lef' $(1); exit $$status
+check_lef_ports = python3 checks/lef_ports.py $(2) $(3) $(4) > $(1) 2>&1; status=$$?; grep -iE '^lef' $(1); test $$status -eq 0
 
 HANDOFF_LANE_LIBS = $(call kit_libs,$(LANE_VT),SS)
 HANDOFF_TOP_LIBS = $(call kit_libs,$(TOP_VT),SS) $(call top_clock_lib,SS) $(HANDOFF_LANE)/lane_ss.lib $(TOP_MACRO_LIBS)
