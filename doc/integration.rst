@@ -3,17 +3,17 @@ Integration manual
 
 The link and bank-emulation block, ``link_bank``, is delivered as a hard block in ASAP7. It
 takes eight 64-bit receive lanes on its west edge and drives eight 64-bit transmit lanes on
-its east edge, all at the 1.0 GHz lane clock clk_ln, and holds 16 SRAM macros and eight
-copies of the hardened ``lane`` partition. Its protocol and ports are given in the interface
-specification. This manual gives what the chip needs to place, supply, clock, reset and test
-the block.
+its east edge, all at the 1.0 GHz lane clock clk_ln, of which it forwards a copy beside each
+lane's pins in each direction. It holds 16 SRAM macros and eight copies of the hardened
+``lane`` partition. Its protocol and ports are given in the interface specification. This
+manual gives what the chip needs to place, supply, clock, reset and test the block.
 
-Unless a table names another run, the figures come from the top sign-off of the layout of
-commit f6d9ec4 (SIGNOFF PASS, 29 checks) and from the lane sign-off of the layout of commit
-6f9cac4 (SIGNOFF PASS, 26 checks), which is the lane that this top contains. Commit 58eeeec adds the
-forwarded clocks rx_clk_0 to rx_clk_7 and tx_clk_0 to tx_clk_7, which that layout does not
-have. They are given here as the RTL and the constraints define them, and their figures come
-with the release run.
+Unless a table names another run, the figures come from the release run, the build of
+commit 5c83183 from a clean checkout. Its lane sign-off gives SIGNOFF PASS with 26 checks,
+and its top sign-off gives SIGNOFF FAIL, with 29 checks passed and the electrical check
+failed (`Open items and known limits`_). The make stopped when the top's sign-off failed, so
+the project's own checks did not run in it, and the sections below name the runs that stand
+in for them.
 
 Outline and pins
 ----------------
@@ -45,32 +45,32 @@ M5 to the north. The south edge has no pin.
    * - ``rx_clk_0`` to ``rx_clk_7``
      - west
      - M4
-     - middle of the pins of ``rx_data_N``
-     - from commit 58eeeec
+     - among the pins of ``rx_data_N`` (table below)
+     - forwarded receive clocks
    * - ``tx_data_0`` to ``tx_data_7``
      - east
      - M4
-     - eight bands over the height, lane 0 northmost
+     - eight bands of 34.56 um over the height, lane 0 northmost
      - 64 pins each
    * - ``tx_clk_0`` to ``tx_clk_7``
      - east
      - M4
-     - middle of the pins of ``tx_data_N``
-     - from commit 58eeeec
+     - middle of lane N's band, at the north end of the pins of ``tx_data_N`` (table below)
+     - forwarded transmit clocks
    * - ``scan_in[7:0]``, ``scan_clk``, ``scan_mode``, ``rst_ln_n``, ``rst_fr_n``, ``rst_q_n``
      - north
      - M5
-     - x 164.556 to 172.572
+     - x 164.556 to 184.476
      -
    * - ``scan_en``
      - north
      - M5
-     - x 231.372
+     - x 231.804
      -
    * - ``scan_out[7:0]``
      - north
      - M5
-     - x 348.108 to 348.444
+     - x 349.692 to 350.028
      -
    * - ``VDD``, ``VSS``
      - whole area
@@ -79,39 +79,56 @@ M5 to the north. The south edge has no pin.
      -
 
 An M4 pin is 0.084 x 0.024 um and an M5 pin 0.024 x 0.084 um, both at the die edge. The
-layout of commit f6d9ec4 has 1,047 signal pins, and the forwarded clocks bring the count to
-1,063.
+block has 1,063 signal pins. Positions are pin centres.
 
 .. list-table::
    :header-rows: 1
 
    * - Lane N
      - ``rx_data_N``, y (um)
+     - ``rx_clk_N``, y (um)
      - ``tx_data_N``, y (um)
+     - ``tx_clk_N``, y (um)
    * - 0
      - 254.028 to 267.372
+     - 260.076
      - 247.740 to 261.420
+     - 260.892
    * - 1
      - 219.468 to 232.812
-     - 213.132 to 226.956
+     - 225.996
+     - 213.180 to 226.956
+     - 226.332
    * - 2
      - 184.908 to 198.252
+     - 191.388
      - 178.620 to 192.396
+     - 191.772
    * - 3
      - 150.348 to 163.692
+     - 156.588
      - 144.060 to 157.836
+     - 158.124
    * - 4
      - 115.788 to 129.132
+     - 121.932
      - 109.500 to 123.276
+     - 122.748
    * - 5
      - 81.228 to 94.572
+     - 88.092
      - 74.940 to 88.716
+     - 89.052
    * - 6
      - 46.668 to 60.012
+     - 53.100
      - 40.380 to 54.156
+     - 54.492
    * - 7
      - 12.108 to 25.452
+     - 19.068
      - 6.156 to 19.596
+     - 19.932
 
 Layers and keep-outs
 --------------------
@@ -277,19 +294,19 @@ and the limits give it, so it is an estimate.
      - Run
    * - lane
      - 1%
-     - 0.208% (1.45 mV)
-     - 0.202% (1.42 mV)
+     - 0.206% (1.44 mV)
+     - 0.201% (1.40 mV)
      - clk_ln tree buffers
-     - lane sign-off, 6f9cac4, at 7.905 mW
+     - lane sign-off, release run, at 7.831 mW
    * - top
      - 2%
-     - 0.694% (4.85 mV)
-     - 0.691% (4.84 mV)
-     - tag memories ``u_tag_3``, ``u_tag_1``
-     - top sign-off, f6d9ec4 (estimate)
+     - 0.899% (6.29 mV)
+     - 0.686% (4.80 mV)
+     - clk_ln leaf buffer at the north-east corner, tag memory ``u_tag_1``
+     - top sign-off, release run (estimate)
    * - whole block
      - 3%
-     - 0.90%
+     - 1.10%
      - 0.89%
      -
      - sum of the two
@@ -301,9 +318,10 @@ clk_ln enters at the middle of the west edge. Its pin buffer drives a trunk of r
 along the channel between lanes 3 and 4 to the clock root in the spine, at about x 189, y
 140 um. At the root, a multiplexer selects clk_ln or scan_clk, and a divider makes clk_fr
 (clk_ln divided by two) and clk_q (by four) with their rising edges on clk_ln rising edges.
-The clk_ln side carries a delay matched to the divider, so the three trees start level, and
-they are balanced to one mean insertion. A block reset sets the divider's phase (interface
-specification, section Clocks and time base).
+The clk_ln side carries a delay matched to the divider, so the three trees start level.
+clk_ln is balanced to clk_fr at the lanes' clock pins and clk_q to clk_fr over all its
+registers. A block reset sets the divider's phase (interface specification, section Clocks
+and time base).
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +343,7 @@ specification, section Clocks and time base).
      - 4 ns
      - 120 ps, 10 ps
    * - rx_clk_N, tx_clk_N
-     - clk_ln tree at the root, one gated copy each, generated on the output pin
+     - clk_ln, one gated copy each (`Forwarded clocks`_), generated on the output pin
      - 1 ns
      - 30 ps, 10 ps
    * - scan_clk
@@ -333,9 +351,14 @@ specification, section Clocks and time base).
      - 10 ns
      - 100 ps, 10 ps
 
-The table gives the trees' figures by the flat clock check on the layout of commit f6d9ec4,
-which takes every register of the top and the lanes with nominal delays from the clk_ln pin.
-Clock-pin slew at TT is 47.5 ps against 60 ps in the top sign-off of that layout.
+The table gives the trees' figures by the flat clock check, which takes every register of the
+top and the lanes with nominal delays from the clk_ln pin. The check did not run in the
+release run, so the figures come from the routed netlists of the layout of commit 82e9009,
+which has the same clock trees. The flow's own clock report gives every clock's mean
+insertion at SS and FF within 0.2 ps between the two. The top sign-off of the release run,
+which takes each lane by its timing view, gives mean arrivals of 502.5 ps (clk_ln), 522.1 ps
+(clk_fr) and 536.9 ps (clk_q) at SS and 325.2, 337.9 and 344.4 ps at FF, and a clock-pin
+slew of 45.0 ps at TT against 60 ps.
 
 .. list-table::
    :header-rows: 1
@@ -345,31 +368,100 @@ Clock-pin slew at TT is 47.5 ps against 60 ps in the top sign-off of that layout
      - FF
      - Limit
    * - insertion, clk_ln
-     - 591.8 ps
-     - 367.4 ps
+     - 519.4 ps
+     - 321.8 ps
      - 600 ps
    * - insertion, clk_fr and clk_q
-     - 565.9 ps, 565.5 ps
-     - 360.4 ps, 368.4 ps
+     - 520.2 ps, 537.3 ps
+     - 332.8 ps, 344.1 ps
      - 715 ps
    * - skew within clk_ln, clk_fr, clk_q
-     - 33.2, 57.8, 13.0 ps
-     - 27.5, 56.3, 9.0 ps
+     - 33.8, 54.3, 9.0 ps
+     - 40.1, 35.2, 8.6 ps
      - 100 ps
    * - skew between clocks, worst pair
-     - 53.6 ps (clk_ln to clk_fr)
-     - 34.4 ps
+     - 41.0 ps (clk_ln to clk_q)
+     - 36.8 ps (clk_ln to clk_q)
      - 100 ps
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
-Each lane has a receive clock ``rx_clk_N`` beside its receive pins and a transmit clock
-``tx_clk_N`` beside its transmit pins. Both are copies of clk_ln, taken from the clk_ln tree
-behind the root multiplexer and the matched delay, each through an AND gate (AND2x4) whose
-other input is the inverse of scan_mode. The SerDes of lane N launches ``rx_data_N`` on
-``rx_clk_N`` and samples ``tx_data_N`` on ``tx_clk_N``, and the block times its word ports
-against the edge at those pins. The SerDes must meet the following at the block's pins.
+Each lane has a receive clock ``rx_clk_N`` among its receive pins and a transmit clock
+``tx_clk_N`` beside its transmit pins. Both are copies of clk_ln, each through an AND gate
+(AND2x4) whose other input is the inverse of scan_mode, and each leaves through a port
+buffer at the edge. The SerDes of lane N launches ``rx_data_N`` on ``rx_clk_N`` and samples
+``tx_data_N`` on ``tx_clk_N``, and the block times its word ports against the edge at those
+pins, so no budget depends on the insertion delay at the clk_ln pin.
+
+``rx_clk_N`` is taken from the clk_ln net at lane N's clock pin. Its gate stands at the
+lane's east edge and is followed by five delay cells and a driver, and the net runs over the
+lane to the port buffer at the west edge. The delay makes the clock leave late enough that a
+word launched on its edge with no minimum input delay still meets the hold time of the lane's
+receive registers, which is up to 120 ps (SS) and 92 ps (FF) after the edge at the lane's
+clock pin.
+
+``tx_clk_N`` is taken from clk_ln ahead of the root multiplexer, so it leaves ahead of the
+clock of the retiming registers that launch the words. Its trunk runs from a tap beside the
+root through three delay cells and five repeaters east between the macro rows, and splits at
+the east strip into a branch for lanes 0 to 3 and one for lanes 4 to 7. The three delay cells
+were added on the routed database to centre the clocks between the setup and hold bounds of
+the words.
+
+The table gives the delay of each forwarded clock's rising edge from the clk_ln pin to its
+own pin in the top sign-off, as the middle of its early and late arrival.
+
+.. list-table:: Forwarded clocks, delay from the clk_ln pin, ps
+   :header-rows: 1
+
+   * - Lane N
+     - ``rx_clk_N``, SS
+     - ``rx_clk_N``, FF
+     - ``tx_clk_N``, SS
+     - ``tx_clk_N``, FF
+   * - 0
+     - 541.7
+     - 335.0
+     - 388.1
+     - 257.5
+   * - 1
+     - 544.5
+     - 336.5
+     - 376.8
+     - 247.2
+   * - 2
+     - 533.6
+     - 326.8
+     - 370.3
+     - 242.8
+   * - 3
+     - 533.7
+     - 326.7
+     - 371.4
+     - 243.8
+   * - 4
+     - 536.8
+     - 331.0
+     - 372.5
+     - 245.0
+   * - 5
+     - 535.2
+     - 330.8
+     - 370.5
+     - 243.4
+   * - 6
+     - 538.3
+     - 339.2
+     - 376.9
+     - 247.8
+   * - 7
+     - 542.7
+     - 342.6
+     - 386.0
+     - 255.9
+
+The SerDes must meet the following at the block's pins, including its own distribution of
+``rx_clk_N`` and ``tx_clk_N`` from the pins. The forwarded clocks are held low in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -379,15 +471,16 @@ against the edge at those pins. The SerDes must meet the following at the block'
      - Requirement on the SerDes
    * - ``rx_data_N``
      - rising edge of ``rx_clk_N`` at its pin
-     - each word changes no earlier than 0 ps and is stable no later than 400 ps after the
-       edge
+     - each word is launched on an edge, changes no earlier than 0 ps after it and is stable
+       no later than 400 ps after it, until the next edge
    * - ``tx_data_N``
      - rising edge of ``tx_clk_N`` at its pin
-     - each word is sampled with at most 450 ps of setup before the edge and at most 30 ps
-       of hold after it
+     - each word is sampled on an edge with at most 450 ps of setup before it and at most
+       30 ps of hold after it
 
-Delay and skew of the forwarded clocks, and the word slacks against them, have not been
-measured, since no layout with these pins exists yet.
+The phase of the forwarded clocks to the clk_ln pin is fixed by the layout and differs
+between the corners, so the SerDes moves the words between them and its own clock through an
+elastic buffer (interface specification, section Word interface timing).
 
 Clocks in shift mode
 ~~~~~~~~~~~~~~~~~~~~
@@ -395,8 +488,8 @@ Clocks in shift mode
 With scan_mode high, the three root multiplexers pass scan_clk to every tree, clk_ln is
 ignored and every forwarded clock is held low. The scan_clk inputs of the clk_fr and clk_q
 multiplexers pass a delay matched to the divider, so the trees start level in this mode as
-well. At SS the mean arrival of scan_clk is 618 ps and the divider flops are clocked at
-141 ps, which gives 477 ps of skew against a limit of 500 ps (top sign-off, f6d9ec4).
+well. At SS the mean arrival of scan_clk is 543 ps and the divider flops are
+clocked at 142 ps, which gives 401 ps of skew against a limit of 500 ps.
 
 Resets
 ------
@@ -435,16 +528,18 @@ trains the block again, and alignment and training take up to about 5.5 us.
        trained and refuses frames with ds_nak set until the domain is released.
 
 The reset inputs are timed with 0 to 500 ps of input delay against clk_ln in functional mode
-and 0 to 5 ns against scan_clk in shift mode. The four-state reset check passes on the RTL
-(every output known from 16 clk_ln cycles after each release), as do the bench's two
-``resets`` runs in the top sign-off of commit f6d9ec4.
+and 0 to 5 ns against scan_clk in shift mode. The bench's two ``resets`` runs pass in the top
+sign-off. The four-state reset check (every output known from 16 clk_ln cycles after each
+release) passes on the RTL of commit 5e8950a and was not run on the RTL of the release run,
+which adds the forwarded clocks.
 
 Port budgets
 ------------
 
-The table gives the port constraints as the top sign-off of commit f6d9ec4 timed them. In
-that run every functional port budget counts from the mean clk_ln arrival at the registers,
-and the word ports were not yet timed against forwarded clocks (`Forwarded clocks`_). Inputs
+The table gives the port constraints as the top sign-off timed them. The word ports count
+from the edge of their lane's forwarded clock at its pin, with 30 ps of setup and 10 ps of
+hold uncertainty on each forwarded clock and the 5% derates on the clock paths to both ends.
+Every other functional budget counts from the mean clk_ln arrival at the registers. Inputs
 are driven like a BUFx4_ASAP7_75t_R and every output has a load of 4 fF.
 
 .. list-table::
@@ -454,31 +549,85 @@ are driven like a BUFx4_ASAP7_75t_R and every output has a load of 4 fF.
    * - Ports
      - Mode
      - Budget
-     - Worst slack in that run
+     - Worst slack
    * - ``rx_data_*``
      - func
-     - input 0 to 400 ps
-     - hold +7.1 ps at FF (``rx_data_6[13]`` into lane 6), the block's worst hold
+     - input 0 to 400 ps against ``rx_clk_N``
+     - setup +218.7 ps at SS (``rx_data_2``), hold +83.8 ps at FF (``rx_data_3``)
    * - ``tx_data_*``
      - func
-     - output 0 to 450 ps
-     - setup +170.6 ps at SS, hold +49.3 ps at FF
+     - output 450 ps setup and 30 ps hold against ``tx_clk_N``
+     - setup +96.8 ps at SS (``tx_data_6[44]``), the block's worst setup, hold +64.5 ps at
+       FF (``tx_data_1``)
    * - ``rst_*``
      - func
      - input 0 to 500 ps
-     - within the block's worst, setup +105.4 ps and hold +7.1 ps
-   * - ``scan_in*``, ``scan_en``
+     - setup +159.9 ps at SS, hold +15.4 ps at FF (``rst_q_n``)
+   * - ``scan_in*``
      - func
      - input 0 to 300 ps
-     - setup +105.4 ps at SS (``scan_in[7]`` into lane 7), the block's worst setup
+     - setup +134.1 ps at SS (``scan_in[6]`` into lane 6), hold +58.0 ps at FF
    * - ``scan_out*``
      - func
      - output 0 to 300 ps
-     - within the block's worst
+     - setup +166.4 ps at SS, hold +140.6 ps at FF
    * - every port
      - shift
      - 0 to 5 ns against scan_clk
-     - setup +2,396.7 ps (``scan_en``), output setup +4,548 ps, hold +7.2 ps at FF
+     - setup +2,543.4 ps at SS (``scan_en``), output setup +4,518.3 ps (``scan_out[4]``),
+       hold +11.5 ps at FF (``rst_q_n``), the block's worst hold
+
+The word ports of each lane leave the following slack against their forwarded clocks. Setup
+is worst at SS and hold at FF on every lane, and the other corner leaves more.
+
+.. list-table:: Word port slack by lane, top sign-off, ps
+   :header-rows: 1
+
+   * - Lane N
+     - ``rx_data_N`` setup, SS
+     - ``rx_data_N`` hold, FF
+     - ``tx_data_N`` setup, SS
+     - ``tx_data_N`` hold, FF
+   * - 0
+     - +223.1
+     - +83.9
+     - +137.7
+     - +89.1
+   * - 1
+     - +224.8
+     - +84.2
+     - +128.4
+     - +64.5
+   * - 2
+     - +218.7
+     - +84.1
+     - +166.2
+     - +65.8
+   * - 3
+     - +226.4
+     - +83.8
+     - +170.7
+     - +64.9
+   * - 4
+     - +220.2
+     - +84.0
+     - +160.1
+     - +65.1
+   * - 5
+     - +226.7
+     - +84.1
+     - +143.3
+     - +69.2
+   * - 6
+     - +226.5
+     - +84.0
+     - +96.8
+     - +67.2
+   * - 7
+     - +224.3
+     - +87.1
+     - +142.0
+     - +75.0
 
 The chip must hold ``scan_mode`` and ``scan_en`` at 0 in functional operation, since the
 functional timing takes them as constants.
@@ -505,7 +654,7 @@ chain can invert, and the patterns must follow the polarity of the netlist.
    * - flops in all
      - 45,184
    * - lockup latches
-     - 14 in the top's routed netlist, 1 in each lane
+     - 15 in the top's routed netlist, 1 in each lane
    * - shift clock
      - scan_clk, 10 ns
 
@@ -530,16 +679,18 @@ chain can invert, and the patterns must follow the polarity of the netlist.
      - scan_clk
 
 ``scan_en`` also opens every clock gate. The scan-shift check passes on the routed netlists
-of the layout of commit f6d9ec4, with every chain returning its input after 5,648 cycles. No
-test patterns or fault coverage have been produced.
+of the release run, run by hand outside its make. Every chain returns its input after 5,648
+cycles, and every forwarded clock stays low in every sample while clk_ln runs. No test
+patterns or fault coverage have been produced.
 
 Power
 -----
 
-The top sign-off of commit f6d9ec4 computed power on the bench's workload run (10,844.5 ns of
-traffic in functional mode, clk_ln at 1 ns, corner TT, without glitch power). Each lane counts
-with its own run, and the memories with what their typical-only views and the limits give
-(5.0 mW per fakeram7_256x256 and 1.5 mW per fakeram7_128x64), so the total is an estimate.
+The top sign-off computed power on the bench's workload run (10,963.5 ns of traffic in
+functional mode, clk_ln at 1 ns, corner TT, without glitch power). Each lane counts with the
+7.831 mW of its own sign-off run, and the memories with what their typical-only views and the
+limits give (5.0 mW per fakeram7_256x256 and 1.5 mW per fakeram7_128x64), so the total is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -547,20 +698,24 @@ with its own run, and the memories with what their typical-only views and the li
    * - Part
      - mW
    * - clock network
-     - 4.4
+     - 4.8
    * - sequential
      - 6.9
    * - combinational
-     - 9.7
+     - 10.0
    * - macros (eight lanes, 16 memories)
-     - 153.5
+     - 152.7
    * - total (estimate)
-     - 174.5
-   * - one lane alone, lane sign-off of commit 6f9cac4
-     - 7.9
+     - 174.4
+   * - one lane alone, lane sign-off
+     - 7.8
 
 Open items and known limits
 ---------------------------
+
+The transmit words missed their budget against the clk_ln edge at its pin by 439.7 ps at SS
+on the layout of commit f6d9ec4. The forwarded clocks close that item, since the words are
+now timed at ``tx_clk_N`` and meet it on every lane (`Port budgets`_).
 
 .. list-table::
    :header-rows: 1
@@ -569,31 +724,34 @@ Open items and known limits
    * - Item
      - Figure
      - State
-   * - transmit words against the clk_ln edge at its pin
-     - -439.7 ps at SS on 512 of 512 pins (commit f6d9ec4)
-     - Open in the sign-off pending list. The forwarded clocks of commit 58eeeec change the
-       reference to ``tx_clk_N``, and the release run judges them.
-   * - forwarded clocks
-     - none yet
-     - Pin places, insertion, skew and word slacks come with the first layout that has them.
-   * - clk_ln insertion at SS
-     - 591.8 ps against 600 ps
-     - Met with 8.2 ps. The tree builder's result moved by up to 80 ps between builds with
-       the same settings.
-   * - hold margin
-     - +7.1 ps at FF in sign-off, +4 ps in flat timing (shift, FF)
-     - Met on commit f6d9ec4, with little margin.
-   * - shift-mode clock skew
-     - 477 ps against 500 ps at SS
-     - Met.
+   * - slew on the enable of the forwarding gates
+     - 525 ps against 320 ps at SS (339 ps at TT) on 8 pins
+     - Open, and the cause of the top sign-off's failure. One INVx1 drives the inverse of
+       scan_mode over a long wire to the gates of ``rx_clk_0`` to ``rx_clk_4`` and to two
+       buffers. The net is constant while scan_mode is held, so it does not change the
+       forwarded clocks' timing. The ECO stage of commit 24b9e0f repairs such nets with
+       scan_mode free, and no sign-off figures of its layout are given here.
    * - top's own cells
-     - 48,208 against 38,000 planned and 57,000 allowed
-     - Met by the size check (implementation plan, section Levels and units).
+     - 48,391 at synthesis (48,291 before the forwarded clocks, commit f6d9ec4) against the
+       ceiling of 38,000 in the specification's limits
+     - Open. The size check counts 48,317 cells without buffers and ties, takes 38,000 as the
+       planned figure and passes up to 57,000, so sign-off passes.
+   * - clock trunks below the root
+     - clk_ln insertion 519.4 ps against 600 ps at SS (commit 82e9009)
+     - Open. The trunks are built by the tree builder and not scripted, so the figures are
+       held by the flow's settings at a fixed thread count, which repeat exactly, rather
+       than by a fixed trunk.
    * - memory views
      - typical only, delays derated by 10% either way
-     - Timing through the memories, power and IR drop are estimates.
+     - Open. Timing through the memories, power and IR drop are estimates.
+   * - hold margin
+     - +11.5 ps at FF in sign-off (shift, ``rst_q_n``), +13.9 ps in functional mode
+     - Met.
+   * - shift-mode clock skew
+     - 401 ps against 500 ps at SS
+     - Met.
    * - DRC
-     - 331 of 1,653 windows, 207,104 markers in 14 rules that stock blocks break
+     - 331 of 1,653 windows, 215,149 markers in 14 rules that stock blocks break
      - The markers are not judged. The memories are black boxes.
    * - LVS
      - no deck in the kit
@@ -603,89 +761,111 @@ Open items and known limits
      - no rules in the kit
      - Not checked.
    * - equivalence with the RTL
-     - 11 of 54,149 compare points
+     - 11 of 54,167 compare points
      - These rest on 20,000 random cycles instead of a proof. Scan outputs are not
        compared, and scan_en and scan_mode are held at 0.
    * - parasitics
-     - 326.9 pF of wire at SS and at FF
+     - 326.7 pF of wire at SS and at FF
      - One set of RC rules serves the slow and the fast corner.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of each level from its final database into
-``build/handoff/lane/`` and ``build/handoff/link_bank/``. The chip needs the top's views.
-The lane's are for analysis of the top with the lanes flat. The commit column is filled from
-the release run.
+``build/handoff/link_bank/`` and ``build/handoff/lane/``. The chip needs the top's views.
+The lane's are for analysis of the top with the lanes flat. Each Liberty view is read back in
+the timer against the netlist and the constraints it was written from, each LEF against the
+netlist's ports, and the manifest (``build/handoff/manifest.txt``) is written last with the
+commit, size and SHA-256 of every file. The views of the release run were built at commit
+5c83183. Its manifest names one changed file in the work tree, ``runs/signoff.csv``, which
+the sign-off writes and no view reads.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 10 9 33 10 10
 
    * - View
      - Level
      - Format
+     - Files
      - Corner or mode
      - Commit
    * - layout, with the lanes merged and the memories as empty cells
      - link_bank
      - GDS
+     - ``link_bank.gds``
      -
-     -
-   * - layout
-     - lane
-     - GDS
-     -
-     -
+     - 5c83183
    * - abstract for the chip
      - link_bank
      - LEF
+     - ``link_bank.lef``
      -
+     - 5c83183
+   * - timing model
+     - link_bank
+     - Liberty
+     - ``link_bank_ss.lib``, ``link_bank_tt.lib``, ``link_bank_ff.lib``
+     - SS, TT, FF
+     - 5c83183
+   * - routed netlist
+     - link_bank
+     - Verilog
+     - ``link_bank.v``
      -
+     - 5c83183
+   * - parasitics
+     - link_bank
+     - SPEF
+     - ``link_bank_ss.spef``, ``link_bank_tt.spef``, ``link_bank_ff.spef``
+     - SS, TT, FF
+     - 5c83183
+   * - constraints
+     - link_bank
+     - SDC
+     - ``link_bank_func.sdc``, ``link_bank_shift.sdc``
+     - func, shift
+     - 5c83183
+   * - layout
+     - lane
+     - GDS
+     - ``lane.gds``
+     -
+     - 5c83183
    * - abstract as the top uses it
      - lane
      - LEF
+     - ``lane.lef``
      -
-     -
-   * - timing model
-     - link_bank
-     - Liberty
-     - SS, TT, FF
-     -
+     - 5c83183
    * - timing model
      - lane
      - Liberty
+     - ``lane_ss.lib``, ``lane_tt.lib``, ``lane_ff.lib``
      - SS, TT, FF
-     -
-   * - routed netlist
-     - link_bank
-     - Verilog
-     -
-     -
+     - 5c83183
    * - routed netlist
      - lane
      - Verilog
+     - ``lane.v``
      -
-     -
-   * - parasitics
-     - link_bank
-     - SPEF
-     - SS, TT, FF
-     -
+     - 5c83183
    * - parasitics
      - lane
      - SPEF
+     - ``lane_ss.spef``, ``lane_tt.spef``, ``lane_ff.spef``
      - SS, TT, FF
-     -
-   * - constraints
-     - link_bank
-     - SDC
-     - func, shift
-     -
+     - 5c83183
    * - constraints
      - lane
      - SDC
+     - ``lane_func.sdc``, ``lane_shift.sdc``
      - func, shift
-     -
+     - 5c83183
+
+The SS, TT and FF views use the kit's slow, typical and fast cells. The kit has one set of
+extraction rules, so the three SPEF files of a level describe the same wires with the same
+values, and the top's TT file is a copy of its SS extraction.
 
 .. list-table::
    :header-rows: 1

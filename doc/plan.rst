@@ -403,9 +403,10 @@ Forwarded clocks
 
 The word ports are timed at the SerDes against copies of clk_ln that leave beside each lane's
 pins (rx_clk_k and tx_clk_k, one for each lane and direction). A port delay against a
-forwarded clock earns no common-path credit for the trunk that it shares with the port
-registers, so the 5% derates act on the whole insertion of both, and each forwarded clock is
-placed by its own hold window. The clock step builds them after the trees, one corner at a
+forwarded clock earns common-path credit only for the few stages that the forwarded clock
+shares with the port registers (about 10 ps in sign-off's reports), so the 5% derates act on
+nearly the whole insertion of both. The windows below take no credit at all, and each
+forwarded clock is placed by its own hold window. The clock step builds them after the trees, one corner at a
 time on nominal arrivals, since a generated clock's latency mixes the corners when both are
 loaded.
 
