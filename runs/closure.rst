@@ -107,11 +107,11 @@ tree, on one placement::
      - 54.3
      - 41.0
    * - af521f1, clean checkout
-     - see ``release_1.0.rst``
-     -
-     -
-     -
-     -
+     - 519.2
+     - 519.8
+     - 537.1
+     - 54.3
+     - 41.0
 
 The two builds of the matched trees gave the same clock tree report to the last digit at the
 tree step, and final figures within 0.2 ps, since the flow repeats exactly at a fixed thread

@@ -57,4 +57,43 @@ link_bank-final`` (5 minutes), brought to commit af521f1, which changes only
 stage up to date and ran both sign-offs under the release bars and the own checks side by
 side, from 05:32 UTC.
 
-The verdicts of this run are recorded below when it ends.
+.. list-table::
+   :header-rows: 1
+
+   * - Level or check
+     - Run
+     - Verdict and figures
+   * - lane
+     - ``signoff run signoff/lane.toml --release``
+     - SIGNOFF PASS, 27 checks; setup +71.1 ps, hold +14.4 ps
+   * - own checks
+     - ``make -k checks flat-timing clock-figures`` on the routed netlists and parasitics
+     - all pass (``excerpts/clean_af521f1_checks.txt``)
+   * - link_bank
+     - ``signoff run signoff/link_bank.toml --release``
+     - TOP_VERDICT
+
+The own checks of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, both modes, SS and FF, eight lane copies with their parasitics
+     - setup +71 ps (functional, SS), hold +15 ps (FF, both modes)
+   * - clock figures at SS, lane flops included
+     - clk_ln 519.2 ps, clk_fr 519.8 ps, clk_q 537.1 ps; skew 54.3 ps within, 41.0 ps between clocks
+   * - clock figures at FF
+     - clk_ln 321.7 ps, clk_fr 332.6 ps, clk_q 344.1 ps; skew 40.0 ps within, 36.8 ps between clocks
+   * - scan shift, routed netlists
+     - 8 top chains of 5,648 flops and the lane's 3,626; forwarded clocks low in all 904,959 samples
+   * - four-state reset
+     - outputs known 16 cycles after each release, the rst_q_n pulse counted
+   * - SLVT share
+     - lane 0.0%, top's own cells 1.3%, whole 0.5%, against 32%
+   * - read latency on the routed netlists
+     - 35,000 ps, spread 0, 90 reads
+
+CI on commit d10b6d5, from a fresh clone with an empty build and an empty HOME on 4 threads:
+9 passed, 0 failed in 575 s.

@@ -32,8 +32,9 @@ RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded c
 58eeeec, for the design review's SR-5). The layout picture is the floorplan as built;
 `runs/link_bank_clock.png` shows the top's clock trees.
 
-Figures below come from the clean-checkout run of commit 5c83183 (`runs/release_1.0.rst`),
-unless a row names another run. Later commits change documents, records and checks only.
+Figures below come from the clean-checkout sign-off of commit 5c83183 (`runs/release_1.0.rst`),
+and the rows marked "release build" from the second clean-checkout run, of commit af521f1,
+whose build differs from the first only by the ECO's repair of the forwarding enable.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,7 +43,7 @@ unless a row names another run. Later commits change documents, records and chec
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | bench `test=workload` |
 | Coverage, lines and branches | 90% | 99.5% and 99.2% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; 27 under the release bars | lane sign-off |
+| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (commits 5c83183 and af521f1) | lane sign-off |
 | Lane: setup and hold slack | 0 ps | +71.1 ps, +14.4 ps | lane sign-off |
 | Lane: cells | 42,000 ceiling | 13,294 at synthesis (size check: 13,292 of 63,000) | lane sign-off `size` |
 | Top: sign-off | SIGNOFF PASS | FAIL: 29 of 30 checks passed, electrical failed (fixed in 24b9e0f, second run in `runs/release_1.0.rst`) | top sign-off |
@@ -55,13 +56,13 @@ unless a row names another run. Later commits change documents, records and chec
 | Top: DRC, LVS | clean | clean | top sign-off |
 | Top: clock-pin slew at TT | 60 ps | 45.0 ps | top sign-off `clocks` |
 | Top: power, workload | none | 174.4 mW (estimate) | top sign-off `power` |
-| clk_ln insertion at SS, lane flops included | 570 ps (specification 600 ps) | 519.4 ps | `make clock-figures`, layout of 82e9009 |
-| clk_fr, clk_q insertion at SS | 680 ps (specification 715 ps) | 520.2 ps, 537.3 ps | `make clock-figures`, layout of 82e9009 |
-| Skew within a clock, between clocks, SS and FF | 90 ps (specification 100 ps) | 54.3 ps, 41.0 ps | `make clock-figures`, layout of 82e9009 |
-| Flat timing, both modes, SS and FF | 0 ps | setup +28 ps, hold +12 ps | `make flat-timing`, layout of 82e9009 before the transmit trim |
+| clk_ln insertion at SS, lane flops included | 570 ps (specification 600 ps) | 519.2 ps (519.4 ps on a second build) | `make clock-figures`, release build |
+| clk_fr, clk_q insertion at SS | 680 ps (specification 715 ps) | 519.8 ps, 537.1 ps | `make clock-figures`, release build |
+| Skew within a clock, between clocks, SS and FF | 90 ps (specification 100 ps) | 54.3 ps, 41.0 ps | `make clock-figures`, release build |
+| Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +15 ps | `make flat-timing`, release build |
 | Scan shift, routed netlists | every chain, forwarded clocks low | 8 top chains of 5,648 flops and the lane's; clocks low in all 904,959 samples | `make scan-shift` |
 | SLVT share | 32% | 0.0% (lane), 1.3% (top's own cells), 0.5% (whole) | `make slvt-share`, release build |
-| CI | passes, about 20 minutes | 9 passed, 0 failed, 570 s (4 threads, commit 5c83183) | `make ci` |
+| CI | passes, about 20 minutes | 9 passed, 0 failed, 575 s (4 threads, commit d10b6d5) | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing views.
 
