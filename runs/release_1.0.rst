@@ -2,8 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 is the block as built from a fresh clone with an empty ``build/`` link, signed off
-by the sign-off command under its release bars at both levels. Two clean-checkout runs were
-made. The first found one electrical miss at the top, the second carries its fix.
+by the sign-off command under its release bars at both levels: commit af521f1, whose build
+is that of 24b9e0f. Two clean-checkout runs were made. The first found one electrical miss
+at the top, the second carries its fix and gives SIGNOFF PASS at both levels under the
+release bars, with every own check passing. Nothing stays open in the sign-off pending list.
 
 First clean-checkout run, commit 5c83183
 ----------------------------------------
@@ -71,7 +73,7 @@ side, from 05:32 UTC.
      - all pass (``excerpts/clean_af521f1_checks.txt``)
    * - link_bank
      - ``signoff run signoff/link_bank.toml --release``
-     - TOP_VERDICT
+     - SIGNOFF PASS, 31 checks (115 minutes); setup +96.6 ps, hold +10.2 ps, all four electrical items clean
 
 The own checks of this run:
 
@@ -97,3 +99,13 @@ The own checks of this run:
 
 CI on commit d10b6d5, from a fresh clone with an empty build and an empty HOME on 4 threads:
 9 passed, 0 failed in 575 s.
+
+Port slack of every lane in the release run: ``excerpts/clean_af521f1_ports.txt`` (receive
+setup +221.5 ps and hold +83.8 ps, transmit setup +96.6 ps and hold +64.5 ps at worst).
+Verdicts: ``excerpts/clean_af521f1_link_bank.txt`` and ``excerpts/clean_af521f1_lane.txt``.
+The make ran from 05:32 to 07:27 UTC and exited 0.
+
+Items that stay open outside the sign-off command: the clock trunks below the root are built
+by the tree builder, not by script; the top's own cells (48,391 at synthesis) exceed the
+38,000 that the specification plans, though the size check passes (48,317 of at most
+57,000); power and memory paths rest on the memories' typical-only views (estimates).

@@ -103,6 +103,16 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 12,103 um2 own cells, 157,697 um2 die
 
+   * - `release_1.0`_
+     - both levels, commit af521f1, fresh clone, release bars
+     - full sign-off, SIGNOFF PASS at both levels, own checks pass
+     - +96.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 12,103 um2 own cells, 157,697 um2 die
+
 .. _closure: closure.rst
 .. _release_1.0: release_1.0.rst
 .. _lane_first_placement: lane_first_placement.rst

@@ -13,16 +13,14 @@ placed eight times, and the `link_bank` top with its 16 SRAM macros.
 
 ## Status
 
-The design is **not yet signed off as a whole**. In the first clean-checkout run (commit
-5c83183) the lane gave SIGNOFF PASS, also under the release bars, and the top passed 29 of
-its 30 checks: its electrical check found the forwarding gates' shared enable at 525 ps of
-slew against 320 ps, a net that scan_mode holds and the flow therefore never timed. The ECO
-stage now repairs such nets (commit 24b9e0f). A second clean-checkout run with that fix,
-under the release bars at both levels, is recorded in `runs/release_1.0.rst`; this README
-gives its verdict once it has ended, and until then the top's verdict is the first run's.
+**Release 1.0 is signed off.** From a fresh clone with an empty build, `make signoff` under
+the release bars gives SIGNOFF PASS at both levels (lane 27 checks, top 31 checks, commit
+af521f1) and every own check passes (`runs/release_1.0.rst`). The first clean-checkout run,
+of commit 5c83183, failed one electrical item at the top (the forwarding gates' shared enable
+at 525 ps of slew), which the ECO stage now repairs.
 
 The word ports are timed against the forwarded clocks at their pins and pass at every lane
-(`runs/excerpts/clean_5c83183_ports.txt`). Clock insertion now meets its margins: 519.4 ps
+(`runs/excerpts/clean_af521f1_ports.txt`). Clock insertion now meets its margins: 519.2 ps
 for clk_ln against the 570 ps target, with clk_ln matched to clk_fr at the lanes' pins
 (`runs/closure.rst`). Open, and listed there: the clock trunks below the root are still the
 tree builder's, not scripted; the top's own cells exceed the specification's ceiling as the
@@ -32,9 +30,9 @@ RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded c
 58eeeec, for the design review's SR-5). The layout picture is the floorplan as built;
 `runs/link_bank_clock.png` shows the top's clock trees.
 
-Figures below come from the clean-checkout sign-off of commit 5c83183 (`runs/release_1.0.rst`),
-and the rows marked "release build" from the second clean-checkout run, of commit af521f1,
-whose build differs from the first only by the ECO's repair of the forwarding enable.
+Figures below come from the release run, the clean-checkout sign-off of commit af521f1
+(`runs/release_1.0.rst`); rows not marked "release build" come from the first clean-checkout run of
+commit 5c83183, whose build differs only by the ECO's repair of the forwarding enable.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,10 +44,10 @@ whose build differs from the first only by the ECO's repair of the forwarding en
 | Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (commits 5c83183 and af521f1) | lane sign-off |
 | Lane: setup and hold slack | 0 ps | +71.1 ps, +14.4 ps | lane sign-off |
 | Lane: cells | 42,000 ceiling | 13,294 at synthesis (size check: 13,292 of 63,000) | lane sign-off `size` |
-| Top: sign-off | SIGNOFF PASS | FAIL: 29 of 30 checks passed, electrical failed (fixed in 24b9e0f, second run in `runs/release_1.0.rst`) | top sign-off |
-| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +96.8 ps, +11.5 ps | top sign-off `slack` |
-| Receive words against rx_clk_k, each lane | 0 ps | setup +218.7 ps (SS), hold +83.8 ps (FF) at worst | top sign-off, `runs/port_slack.py` |
-| Transmit words against tx_clk_k, each lane | 0 ps | setup +96.8 ps (SS), hold +64.5 ps (FF) at worst | top sign-off, `runs/port_slack.py` |
+| Top: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks (af521f1); 29 of 30 on 5c83183 | top sign-off |
+| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +96.6 ps, +10.2 ps | top sign-off `slack`, release build |
+| Receive words against rx_clk_k, each lane | 0 ps | setup +221.5 ps (SS), hold +83.8 ps (FF) at worst | top sign-off, `runs/port_slack.py`, release build |
+| Transmit words against tx_clk_k, each lane | 0 ps | setup +96.6 ps (SS), hold +64.5 ps (FF) at worst | top sign-off, `runs/port_slack.py`, release build |
 | Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,391 at synthesis, over the ceiling as the plan counts; size check 48,317 (at most 57,000), passes | top synthesis, sign-off `size` |
 | Top: die area | 157,000 to 157,700 um2 | 157,697 um2 (561.6 x 280.8 um) | sign-off `goals` |
 | Top: static IR drop | 2% | 0.90% (VDD), 0.69% (VSS) | top sign-off `ir` |
