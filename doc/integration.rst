@@ -8,12 +8,12 @@ lane's pins in each direction. It holds 16 SRAM macros and eight copies of the h
 ``lane`` partition. Its protocol and ports are given in the interface specification. This
 manual gives what the chip needs to place, supply, clock, reset and test the block.
 
-Unless a table names another run, the figures come from the release run, the build of
-commit 5c83183 from a clean checkout. Its lane sign-off gives SIGNOFF PASS with 26 checks,
-and its top sign-off gives SIGNOFF FAIL, with 29 checks passed and the electrical check
-failed (`Open items and known limits`_). The make stopped when the top's sign-off failed, so
-the project's own checks did not run in it, and the sections below name the runs that stand
-in for them.
+Unless a table names another run, the figures come from the build of commit 5c83183 from a
+clean checkout. Release 1.0 is the clean-checkout build of commit af521f1, which differs from
+it only by the ECO's repair of the forwarding gates' enable: its sign-off under the release
+bars gives SIGNOFF PASS at the lane (27 checks) and at the top (31 checks, setup +96.6 ps,
+hold +10.2 ps), and every own check passes (run record Release 1.0). Its port slacks equal
+those below within 3 ps.
 
 Outline and pins
 ----------------
@@ -725,12 +725,9 @@ now timed at ``tx_clk_N`` and meet it on every lane (`Port budgets`_).
      - Figure
      - State
    * - slew on the enable of the forwarding gates
-     - 525 ps against 320 ps at SS (339 ps at TT) on 8 pins
-     - Open, and the cause of the top sign-off's failure. One INVx1 drives the inverse of
-       scan_mode over a long wire to the gates of ``rx_clk_0`` to ``rx_clk_4`` and to two
-       buffers. The net is constant while scan_mode is held, so it does not change the
-       forwarded clocks' timing. The ECO stage of commit 24b9e0f repairs such nets with
-       scan_mode free, and no sign-off figures of its layout are given here.
+     - 525 ps against 320 ps at SS on 8 pins in the build of 5c83183
+     - Closed in release 1.0: the ECO stage repairs the nets that scan_mode holds, and the
+       release run's electrical check passes.
    * - top's own cells
      - 48,391 at synthesis (48,291 before the forwarded clocks, commit f6d9ec4) against the
        ceiling of 38,000 in the specification's limits
