@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include flow/handoff.mk
 include flow/pictures.mk
 -include model/model.mk
@@ -17,17 +18,18 @@ SIGNOFF_FLAGS ?= --record
 
 .PHONY: help bench early ci signoff signoff-lane signoff-top signoff-checks
 help:
-	@echo "make bench          lock, design and bench checks of both levels"
+	@echo "make bench          lock, design and bench checks of the current top, on the patched copy"
 	@echo "make lane-place     lane through placement (lane-gpl stops after global placement)"
 	@echo "make link_bank-place  top through placement"
 	@echo "make early          constraint checks of both levels on their placed layouts"
 	@echo "make model          protocol and pipeline models (outside CI)"
 	@echo "make ci             what CI runs"
-	@echo "make signoff        both levels to GDS, the sign-off command on each, and the own checks"
+	@echo "make signoff        release 1.1: both levels to GDS with the ECO, the sign-off command on each, and the own checks"
+	@echo "make signoff-1.0    the same for release 1.0"
 	@echo "make handoff        views of both levels from their final databases, checked, with a manifest"
 
-bench:
-	$(SIGNOFF) run signoff/link_bank.toml --only lock,design,bench --out build/signoff/link_bank.bench
+bench: eco-sources
+	$(SIGNOFF) run signoff/link_bank_eco.toml --only lock,design,bench --out build/signoff/link_bank_eco.bench
 
 early: lane-place
 	$(SIGNOFF) run signoff/lane.toml --early build/lane/place.def --out build/signoff/lane.early
@@ -38,14 +40,28 @@ ci:
 # Every level to GDS from a clean checkout, the sign-off command on each level, and the
 # project's own checks on the routed netlists. Run outside CI. With -j3 the two sign-offs and
 # the own checks run side by side once both levels are built.
+# The current release is 1.1: the lane of release 1.0, and the top that the ECO script makes
+# from release 1.0's routed top. Release 1.0's top keeps its own targets.
 SIGNOFF_CORES ?= $(THREADS)
 signoff-lane: lane-final lane-views
 	$(SIGNOFF) run signoff/lane.toml --out build/signoff/lane -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-top: lane-final lane-views link_bank-final
-	$(SIGNOFF) run signoff/link_bank.toml --out build/signoff/link_bank -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-top: lane-final lane-views eco-sources eco-final
+	$(SIGNOFF) run signoff/link_bank_eco.toml --out build/signoff/link_bank_eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-checks: lane-final lane-views link_bank-final
-	$(MAKE) -k checks flat-timing clock-figures CHECK_LANE_STAGE=final CHECK_TOP_STAGE=final
+signoff-checks: lane-final lane-views eco-sources eco-final
+	$(MAKE) -k checks flat-timing clock-figures CHECK_LANE_STAGE=final CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v \
+	    FLAT_TOP_NETLIST=$(ECO_BUILD)/final.v FLAT_TOP_SPEF='$(ECO_BUILD)/final_%.spef' \
+	    RESET_RTL="$(ECO_RESET_RTL)" LATENCY_BENCH="$(ECO_LATENCY_BENCH)"
 
 signoff: signoff-lane signoff-top signoff-checks
+
+# release 1.0's top and its own checks
+.PHONY: signoff-1.0 signoff-top-1.0 signoff-checks-1.0
+signoff-top-1.0: lane-final lane-views link_bank-final
+	$(SIGNOFF) run signoff/link_bank.toml --out build/signoff/link_bank -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-checks-1.0: lane-final lane-views link_bank-final
+	$(MAKE) -k checks flat-timing clock-figures CHECK_LANE_STAGE=final CHECK_TOP_STAGE=final
+
+signoff-1.0: signoff-lane signoff-top-1.0 signoff-checks-1.0

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. Each finding below was worked through as a concrete case, and the plan now carries the
 fix. A second review of the plan added cases SR-1 to SR-5, a review of the port timing change
-added PT-1 to PT-3, and later changes to the architecture are listed as AC-1 onwards with
-the same treatment. Times are in ns, with clk_q
+added PT-1 to PT-3, a review of the upstream fault injection of release 1.1 (interface
+specification, section Upstream fault injection, reviewed with only that section's requirement
+and the changed specification) added FI-1 to FI-7, and later changes to the architecture are
+listed as AC-1 onwards with the same treatment. Times are in ns, with clk_q
 rising at 0, 4 and 8. A finding stays open until the test or run in the last column passes.
 
 The bench runs named below passed in the top sign-off of the layout of commit f6d9ec4, on the
@@ -168,6 +170,59 @@ models passed with no error (protocol and pipeline models, section Results).
        wrapper.
      - sign-off's constrained check in shift mode; every bench run checks the ports low
        while scan_mode is 1, and the two listed faults of the enable fail the bench
+   * - FI-1
+     - Group 10 is NAKed and its replay ends at 1015. Group 12, the first new group, is
+       armed and spoiled. Its NAK arrives before 1109, inside the hold-off of rewind 10. The
+       case table said the NAK was ignored, while the rewind rules ignore only NAKs of group
+       10 in the hold-off.
+     - serious
+     - The table follows the rewind rules. A NAK during the hold-off of another group starts
+       a rewind. A NAK while a rewind is pending or running is ignored, and that replay
+       delivers the spoiled group intact.
+     - bench run ``replay`` (injection while a rewind runs)
+   * - FI-2
+     - Group 10 has its judging point at 82 ns, and a packet arming 10 is released at 82. The
+       text disarmed the register in an unnamed clk_fr cycle, so one reader spoiled a second
+       group 256 numbers later and another lost a packet released at 84.
+     - serious
+     - Each group has a judging edge J (t0 + 8n + 2). It is judged against the last packet
+       released at or before J, a spoil disarms at J, and a packet released after J stands.
+     - bench run ``replay`` (packets at J and J + 2 ns)
+   * - FI-3
+     - A read of another bank in the frame that carries the NAK of a spoiled group waits for
+       the whole replay, so its latency is not that of release 1.0, as the text claimed for
+       every read outside the spoiled group.
+     - minor
+     - The register changes no read's issue or placement at the pins. Reads that a replay or
+       rewind delays follow the rewind rules, and the latency target applies to the others.
+     - bench runs ``workload`` and ``latency`` with the register never written
+   * - FI-4
+     - A rewind of 8 is pending and group 12, armed, is spoiled before the replay. The host
+       discards it with 9 to 11, and the replay delivers 12 intact, so no NAK of 12 ever
+       follows. A host that watches for that NAK waits forever.
+     - minor
+     - The host NAKs the spoiled group only when it expects it. The injection shows as a
+       received number equal to the armed number XOR 8'h80, which no intact group can carry.
+     - bench run ``replay`` (injection with a rewind pending)
+   * - FI-5
+     - The host's last reads before a pause are in a spoiled group. The rules let it keep
+       acking group 9 without a NAK, so group 10 is never replayed.
+     - serious
+     - The host rules say that a sequenced group discarded for its number, with good CRC and
+       sync, starts the NAK of the expected group in the next frame.
+     - every bench run, whose host follows the rule
+   * - FI-6
+     - The stored fields were said to repeat unchanged on replay, but the spoiled first copy
+       carries the number XOR 8'h80 and the replay the stored number.
+     - minor
+     - The sentence on stored fields names the spoiled group's number as the exception.
+     - none (wording)
+   * - FI-7
+     - Two table rows said a packet "arrives", while arrival edge is a defined term 12 to 13 ns
+       ahead of the release edge that the rule uses.
+     - minor
+     - The rows speak of the release edge.
+     - none (wording)
    * - AC-1
      - The plan kept clk_q copies of the bank latency, loaded at the first clk_q edge after
        decode. A configuration packet in frame n and reads of frame n+1, released 2 ns later,

@@ -491,8 +491,9 @@ Each lane computes its CRC over its words 0 to 6 (bits 0 to 63 each) and then bi
 control word, with preset 0xFFFFFFFF, and places c[31] in control word bit 32 and c[0] in bit
 63. The same computation over all 512 bits that the lane sends in a group leaves zero. A group
 is received correctly when all eight lane CRCs are good and the sync field is correct. Stored
-fields are fixed when a group is first sent and repeated unchanged when it is replayed. Current
-fields are sampled anew for every group sent, new or replayed.
+fields are fixed when a group is first sent and repeated unchanged when it is replayed, apart
+from the sequence number of a spoiled group (`Upstream fault injection`_), whose replay carries
+the stored number. Current fields are sampled anew for every group sent, new or replayed.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +587,10 @@ Upstream groups and rewind
 The host takes sequenced groups in sequence order. It discards a sequenced group whose number is
 not the one it expects, and any group that fails its CRC or sync. It may use the current fields
 of every good group. In every frame it sends either an ack of the last group received in order
-or a NAK of the group it expects. It repeats the NAK in every frame until that group arrives.
+or a NAK of the group it expects. When it discards a sequenced group that passes its CRC and
+sync checks and whose number is neither the one it expects nor one that it has already
+received, it sends a NAK of the group it expects from its next frame on. It repeats the NAK in
+every frame until that group arrives.
 
 The unacknowledged window runs from the oldest unacknowledged sequenced group to the last one
 sent. An ack of a group in the window acknowledges that group and every earlier one. A NAK of g
@@ -618,6 +622,86 @@ The replay ring holds 64 groups. The scheduler starts reserving word-times in a 
 while the unacknowledged sequenced groups and the groups that hold reservations but have not
 been sent number fewer than 64. When the host withholds acknowledgements, reads wait in the
 scheduler and unsequenced groups keep carrying the current fields. No reserved line is dropped.
+
+Upstream fault injection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the block can spoil one chosen sequenced group on its first transmission, so
+that a host's replay handling can be tested without a faulty host or channel. A configuration
+packet to address 8'h12 with data bit 8 set arms the injection for the group sequence number in
+data bits [7:0]. While the register is armed, the next sequenced group with that number that is
+sent for the first time leaves with bit 7 of its sequence number inverted (content bit 24, bit
+24 of the control word of lane 0). Everything else in the group is sent as for an intact group.
+Its line data, line_valid, tags, sync and current fields are unchanged, and the lane CRCs are
+computed over the words as sent, so the group passes its CRC and sync checks. The replay ring
+holds the intact group, and every replay sends it unchanged. A packet with data bit 8 clear
+disarms the register without spoiling anything.
+
+Each group is judged at its judging edge J, the clk_fr edge at or before the point 11 ns ahead
+of the start of the cycle in which its control word-time is on the east pins. For the group that
+starts at word-time 8n this is t0 + 8n + 2 with either transmit pad. The group is judged against
+the value written by the last packet whose release edge is at or before J. When the group is
+spoiled, the register disarms at J (bit 8 is cleared and bits [7:0] keep their value), and the
+value of a packet released after J stands.
+
+When the spoiled group is the one that the host expects, the host discards it because its
+number is not the expected one, and NAKs it by the rules of `Upstream groups and rewind`_. When
+the host is waiting for an earlier group, the spoiled group is discarded with the others and
+arrives intact with the replay of that earlier group, and no NAK of its own number follows. The
+register cannot be read back. A host knows that its injection has happened when it receives a
+sequenced group with good CRC and sync whose number is the armed number XOR 8'h80. With at most
+64 unacknowledged groups, that number lies 65 to 128 behind the number that the host expects,
+where no intact group can lie.
+
+The register changes no read's issue or placement. A spoiled group leaves in the word-times and
+with the lines that it would have had intact, so every read leaves the east pins as it would
+without the register. What follows is caused by the host's NAK, as for any rewind. The reads of
+the spoiled group and of the groups sent after it until the replay reach the host with the
+replay, and reads held back by the rewind leave after it. `Read latency`_ applies to every read
+that no replay or rewind affects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - a packet arms the number of a group that is being assembled, or whose control
+       word-time is still to be sent
+     - The group is spoiled when the packet's release edge is at or before the group's
+       judging edge. Otherwise it leaves intact and the next group with that number is
+       spoiled.
+   * - a packet arms a number that has already been sent
+     - The next group with that number, 256 sequence numbers later, is spoiled.
+   * - a rewind is pending or in progress when the packet is released, or the armed number is
+       that of a group in the replay
+     - A replayed group is never spoiled. The groups that already hold reserved word-times
+       and are sent for the first time before the replay are judged as above. Otherwise the
+       register stays armed for the first new group with the number after the replay.
+   * - the host NAKs the spoiled group while another rewind is pending or in progress
+     - The NAK is ignored apart from its acknowledgement. That rewind's replay contains the
+       spoiled group and delivers it intact.
+   * - the host NAKs the spoiled group during the hold-off of an earlier rewind
+     - The hold-off ignores only NAKs of that rewind's group, so the NAK starts a rewind as
+       `Upstream groups and rewind`_ states.
+   * - packets to 8'h12 in two consecutive frames
+     - The later packet replaces the earlier. A group whose judging edge is at or after the
+       first release edge and before the second is judged against the first packet, and a
+       group judged at or after the second release edge against the second. A spoil never
+       clears the value of a packet released after its judging edge.
+   * - a packet released 2 ns after the judging edge of a spoiled group
+     - It does not apply to that group, and its value stands.
+   * - unsequenced groups
+     - They are never compared and never spoiled.
+   * - block reset (rst_ln_n) or clk_fr domain reset (rst_fr_n) while armed
+     - The register is cleared to 0 and nothing is spoiled. The first frames after the reset
+       find it disarmed, and upstream sequence numbers restart at 0.
+   * - clk_q domain reset (rst_q_n) alone while armed
+     - The register keeps its value and stays armed. The first group with the number that is
+       sent for the first time during or after the reset is spoiled.
+   * - the first frame after any reset
+     - It is accepted or refused as `Resets`_ states. An accepted packet in it arms the
+       register as in any other frame.
 
 Credits
 ~~~~~~~
@@ -722,6 +806,15 @@ width of a register are ignored, and so are packets to other addresses.
      - 0
      - clk_q cycles (4 ns)
      - as the refresh interval
+   * - 8'h12
+     - upstream fault injection (from release 1.1): bit 8 arms, bits [7:0] hold a group
+       sequence number
+     - 9
+     - 0
+     -
+     - groups whose judging edge, 11 ns ahead of the cycle in which their control word-time
+       is on the east pins, is at or after the release edge of the frame that carries the
+       packet (`Upstream fault injection`_)
 
 Due time
 --------

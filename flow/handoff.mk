@@ -1,31 +1,34 @@
 # hand-off views of both levels, from their final databases
+# The current release, 1.1, hands off the lane of release 1.0 and the top that the ECO made.
 HANDOFF = build/handoff
+HANDOFF_RELEASE = 1.1
+RELEASE_TOP_BUILD = $(ECO_BUILD)
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 
 # top timing views
 # As in the lane's views, scan_en is left free so that its arcs stay in the model, and the
 # constraints have no set_driving_cell, which the model would count into every arc.
-TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEWS = $(RELEASE_TOP_BUILD)/views
 $(TOP_VIEWS)/view.sdc: $(TOP_SDC) flow/handoff.mk
 	@mkdir -p $(@D)
 	@grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $< > $@
 
 # The kit has one set of extraction rules, so the typical corner reads the same extraction
 # as the other two.
-TOP_SPEF_ss = $(TOP_BUILD)/final_ss.spef
-TOP_SPEF_tt = $(TOP_BUILD)/final_ss.spef
-TOP_SPEF_ff = $(TOP_BUILD)/final_ff.spef
+TOP_SPEF_ss = $(RELEASE_TOP_BUILD)/final_ss.spef
+TOP_SPEF_tt = $(RELEASE_TOP_BUILD)/final_ss.spef
+TOP_SPEF_ff = $(RELEASE_TOP_BUILD)/final_ff.spef
 
-top_views_environment = $(top_backend_environment) \
+top_views_environment = $(top_backend_environment) BUILD_DIR=$(RELEASE_TOP_BUILD) \
     LIB_FILES_TT="$(call kit_libs,$(TOP_VT),TT) $(call top_clock_lib,TT) $(LANE_VIEWS)/lane_tt.lib $(TOP_MACRO_LIBS)"
 
-$(TOP_BUILD)/views.stamp: $(TOP_BUILD)/final.odb $(TOP_VIEWS)/view.sdc $(LANE_VIEWS)/lane_tt.lib flow/link_bank/views.tcl FORCE
+$(TOP_VIEWS)/views.stamp: $(RELEASE_TOP_BUILD)/final.odb $(TOP_VIEWS)/view.sdc $(LANE_VIEWS)/lane_tt.lib flow/link_bank/views.tcl FORCE
 	$(call content_stamp,$(top_views_environment))
-$(TOP_VIEWS)/link_bank.lef: $(TOP_BUILD)/views.stamp
+$(TOP_VIEWS)/link_bank.lef: $(TOP_VIEWS)/views.stamp
 	@echo "link_bank: LEF view"
 	@$(top_views_environment) VIEW=lef VIEW_FILE=$@ $(call run_layout,flow/link_bank/views.tcl,$(TOP_VIEWS)/lef.log)
-$(TOP_VIEWS)/link_bank_%.lib: $(TOP_BUILD)/views.stamp
+$(TOP_VIEWS)/link_bank_%.lib: $(TOP_VIEWS)/views.stamp
 	@echo "link_bank: timing view, $*"
 	@$(top_views_environment) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEWS)/view.sdc VIEW_SPEF=$(TOP_SPEF_$*) \
 	    VIEW_FILE=$@ $(call run_layout,flow/link_bank/views.tcl,$(TOP_VIEWS)/$*.log)
@@ -66,15 +69,15 @@ $(HANDOFF_TOP_VIEWS): $(HANDOFF_TOP)/%: $(TOP_VIEWS)/%
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(HANDOFF_TOP)/link_bank.gds: $(TOP_BUILD)/final.gds
+$(HANDOFF_TOP)/link_bank.gds: $(RELEASE_TOP_BUILD)/final.gds
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(HANDOFF_TOP)/link_bank.v: $(TOP_BUILD)/final.odb
+$(HANDOFF_TOP)/link_bank.v: $(RELEASE_TOP_BUILD)/final.odb
 	@mkdir -p $(@D)
-	@cp $(TOP_BUILD)/final.v $@
+	@cp $(RELEASE_TOP_BUILD)/final.v $@
 
-$(HANDOFF_TOP)/link_bank_%.spef: $(TOP_BUILD)/final.odb
+$(HANDOFF_TOP)/link_bank_%.spef: $(RELEASE_TOP_BUILD)/final.odb
 	@mkdir -p $(@D)
 	@cp $(TOP_SPEF_$*) $@
 
@@ -121,7 +124,8 @@ HANDOFF_CHECK_LOGS = $(addprefix $(HANDOFF_CHECKS)/,lane_liberty.log lane_lef.lo
 # manifest
 # It is written last, and only once every check has passed.
 HANDOFF_FILES = $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES)
-HANDOFF_NOTES = --note "link_bank/link_bank_tt.spef=the SS extraction, as the kit has one set of extraction rules"
+HANDOFF_NOTES = --note "link_bank/link_bank.gds=release $(HANDOFF_RELEASE), the top that the ECO script made from release 1.0's routed top" \
+    --note "link_bank/link_bank_tt.spef=the SS extraction, as the kit has one set of extraction rules"
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_CHECK_LOGS) flow/manifest.py FORCE
 	@python3 flow/manifest.py --root $(HANDOFF) --output $@ $(HANDOFF_NOTES) $(HANDOFF_FILES)
