@@ -323,6 +323,14 @@ clk_ln is balanced to clk_fr at the lanes' clock pins and clk_q to clk_fr over a
 registers. A block reset sets the divider's phase (interface specification, section Clocks
 and time base).
 
+The clock step places the clk_ln pin buffer and its three trunk repeaters (BUFx12f SLVT,
+190 um to the root), the scan_clk pin buffer and its two repeaters, the root with its
+multiplexers, delay stages and divider flops in three rows, and the 12 clock gates of the bank
+store with 43 copies at the medians of their registers. The tree builder builds every level
+below the three root multiplexers and the gates, 966 SLVT buffers in all, from 8 levels for
+clk_ln to 11 for clk_fr. The implementation plan, section Clock trees, gives the parts with
+their places. The figures below hold over two builds within 0.4 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -490,6 +498,17 @@ ignored and every forwarded clock is held low. The scan_clk inputs of the clk_fr
 multiplexers pass a delay matched to the divider, so the trees start level in this mode as
 well. At SS the mean arrival of scan_clk is 543 ps and the divider flops are
 clocked at 142 ps, which gives 401 ps of skew against a limit of 500 ps.
+
+The top sign-off reports clock_latency_ns and clock_skew_ns from this mode at SS, where the
+root multiplexers pass scan_clk to all 16,191 clock pins of the top (16,176 registers and 15
+lockup latches) as one clock. In the release run the latency, 0.543 ns, is the mean scan_clk
+arrival over those pins, and the skew, 0.440 ns, is the spread from the divider flop
+u_clock_reset.div_fr (141.5 ps) to the lockup latch scan_lockup_2_2 (581.6 ps). No timing path
+joins the two. The divider flops are clocked from the root multiplexer's net ahead of every
+tree, since they make the divided clocks in functional operation, and the latch hangs on the
+deepest gated clk_fr branch, where chain 2 passes into the clk_q tree. The figures measure the
+spread of the root and the three trees in shift mode. The skews that timing paths see are those
+of the flat clock figures, 54.3 ps within a clock and 41.0 ps between clocks at SS.
 
 Resets
 ------
@@ -733,11 +752,6 @@ now timed at ``tx_clk_N`` and meet it on every lane (`Port budgets`_).
        ceiling of 38,000 in the specification's limits
      - Open. The size check counts 48,317 cells without buffers and ties, takes 38,000 as the
        planned figure and passes up to 57,000, so sign-off passes.
-   * - clock trunks below the root
-     - clk_ln insertion 519.4 ps against 600 ps at SS (commit 82e9009)
-     - Open. The trunks are built by the tree builder and not scripted, so the figures are
-       held by the flow's settings at a fixed thread count, which repeat exactly, rather
-       than by a fixed trunk.
    * - memory views
      - typical only, delays derated by 10% either way
      - Open. Timing through the memories, power and IR drop are estimates.

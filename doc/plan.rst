@@ -195,8 +195,93 @@ cells. Routed cells that only connect ports to the lanes are listed as port buff
 The top's own cell area is 8,081 um2 at synthesis and 12,630 um2 routed, and the lane's
 2,162 um2 and 2,704 um2. About 10,000 of the top's cells at synthesis are inverters, since
 the kit's only scan flop has an inverted output alone. The forwarded clocks of commit 58eeeec
-add one cell for each of their 16 outputs. Routing adds the clock trees and the buffers of
-timing and hold repair, 35,289 cells at the top, of which about half fall in the bank store.
+add one cell for each of their 16 outputs. The layout adds the clock trees and the buffers of
+timing, hold and electrical repair.
+
+The routed top of release 1.0 (commit af521f1) holds 80,305 cells of its own against 48,391 at
+synthesis. With 914 synthesized cells removed at placement, the layout adds 32,828 cells
+(2,844 um2), 17,452 of them (53%) in the bank store. The table gives them by kind, as
+``make link_bank-added-cells`` counts them from the routed DEF, the synthesized netlist and the
+stage DEFs (flow/link_bank/added_cells.tcl, report in runs/excerpts/added_cells_release_1.0.txt).
+Each cell takes the unit of the nearest register or memory that it drives, and a cell between
+a receive port and a lane is counted with the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 12 28
+
+   * - Kind
+     - Cells
+     - Bank store
+     - um2
+     - Added at
+   * - clock trees of the tree builder
+     - 966
+     - 494
+     - 212.2
+     - clock tree
+   * - clock cells placed by the clock step
+     - 59
+     - 43
+     - 13.9
+     - placement, clock tree
+   * - forwarded clocks
+     - 75
+     - 0
+     - 10.9
+     - clock tree, ECO
+   * - hold buffers, functional mode
+     - 14,187
+     - 11,146
+     - 1,139.5
+     - clock tree (10,913), route, ECO
+   * - hold buffers, shift mode
+     - 499
+     - 77
+     - 40.1
+     - shift-mode hold
+   * - setup repair
+     - 2,252
+     - 203
+     - 192.4
+     - clock tree, route
+   * - electrical repair and ties
+     - 13,890
+     - 5,487
+     - 1,149.2
+     - placement (13,359), clock tree, route
+   * - port buffers
+     - 885
+     - 1
+     - 82.1
+     - placement
+   * - scan lockup latches
+     - 15
+     - 1
+     - 3.4
+     - scan
+   * - total
+     - 32,828
+     - 17,452
+     - 2,843.8
+     -
+
+By unit the added cells are 17,452 in the bank store, 3,892 in the replay ring, 3,444 in the
+transmit retiming strip, 2,961 in the scheduler, 1,094 in the frame receiver, 760 in the
+response builder, 741 in the decoder, 181 in clocks and resets, 90 in the forwarding and 2,213
+at the ports (1,489 of them hold buffers on rx_data).
+
+The largest group is the hold buffers on the write data of the eight data memories, 7,996
+cells on 2,014 of their 2,048 wd_in pins. The memories' timing view asks 50 ps of hold on
+wd_in at every corner, since it is typical only, so with 10 ps of uncertainty and the flow's
+15 ps margin each bit must hold some 75 ps after the memory's clock. A bit takes about 70 ps at
+FF from its slot_data register through one OAI22, and the memory's clock arrives 6 to 12 ps
+after its group's registers (343 to 348 ps against 332 to 341 ps at FF). At SS the same paths
+keep more than 115 ps, so the fast corner alone sets the need, and the count rests on the
+typical-only view and is an estimate. A further 2,897 hold buffers in the bank store lie on
+scan-in paths between its registers, which the flow times in functional mode with scan_en
+free. These two groups are the ground for a later power and area job; nothing in the layout
+was changed for this count.
 
 Sign-off counts the synthesized cells without buffers and ties against the planned figure of
 the limits and passes up to 1.5 times it. Its size check reports the lane as 13,292 cells
@@ -394,9 +479,73 @@ deep over the bank store's gated branches, then sets the depth of all three.
 
 The insertion figure is the mean over each clock's registers. The targets are 570 ps for
 clk_ln, 680 ps for the divided clocks and 90 ps of skew within and between the clocks at SS
-and FF, inside the specification's 600 ps, 715 ps and 100 ps. The trunks below the root are
-still the tree builder's own, so the figures are held by the flow's settings at a fixed thread
-count, which repeat exactly, rather than by scripted trunks.
+and FF, inside the specification's 600 ps, 715 ps and 100 ps. The figures of the release
+build, commit af521f1, are 519.2, 519.8 and 537.1 ps with 54.3 and 41.0 ps of skew, within
+0.4 ps of the build above, and at FF 321.7, 332.6 and 344.1 ps with 40.0 and 36.8 ps.
+
+As built, the clock step places the root and the trunks that feed it, and the tree builder
+builds every level below the root. The clk_ln pin buffer at x 5.1, y 142.2 um and three
+repeaters at x 50.7, 96.5 and 143.9 um, all BUFx12f SLVT, carry clk_ln 190 um along the channel
+between lanes 3 and 4 to the root multiplexer at 186.8, 140.8 um. The scan_clk pin buffer and
+two repeaters bring scan_clk 159 um down the spine. The root net, 15.6 um long, drives the four
+matched delay stages, both divider flops and the two lockup latches of the chains that enter
+them. The divider flops, their source buffers, the divided clocks' multiplexers and the
+scan_clk delays stand in the rows 1.08 um above and below it. The matching delays (one buffer on
+clk_ln and eight on clk_q) are inserted at the tree roots and placed some 23 um east of the
+root. The 12 clock gates of the bank store stand at the median of their registers, with 43
+copies for the registers beyond 50 um, 6,259 registers in all. The clock step places these
+cells and the placer legalizes them, so they keep no fixed position. Below each root
+multiplexer and each gate the tree builder builds the whole tree, its first levels across the
+die included, from 966 SLVT buffers (BUFx4 to BUFx16f, no inverters).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 18 24
+
+   * - Part
+     - Cells
+     - Placed by
+     - Figures (release build)
+   * - clk_ln pin buffer and trunk
+     - clk_ln_input and clk_ln_trunk_1 to 3 (BUFx12f)
+     - clock step
+     - 190 um, 44 to 47 um a net
+   * - scan_clk pin buffer and trunk
+     - scan_clk_input (BUFx4), scan_clk_trunk_1 and 2 (BUFx12f)
+     - clock step
+     - 159 um
+   * - root
+     - clk_ln multiplexer, 4 delay stages, div_fr and div_q (SDFHx4), source buffers, clk_fr
+       and clk_q multiplexers, scan_clk delays, 2 lockup latches
+     - clock step, three rows
+     - root net 15.6 um, 5 loads
+   * - matching delays
+     - clk_ln_match (1), clk_q_match (8), BUFx4
+     - buffer insertion
+     - x 212.6 to 213.3 um
+   * - clock gates
+     - 12 gates and 43 copies (ICGx1)
+     - clock step, at register medians
+     - 6,259 registers
+   * - clk_ln tree
+     - 60 buffers
+     - tree builder
+     - 8 levels, 542 sinks
+   * - clk_fr tree
+     - 450 buffers, and 366 in 55 gated branches
+     - tree builder
+     - 11 levels, 14,016 sinks
+   * - clk_q tree
+     - 90 buffers
+     - tree builder
+     - 5 levels, 1,661 registers
+   * - forwarded clocks
+     - 16 gates, 56 receive cells, 16 transmit cells, 3 delay cells of the ECO
+     - clock step and ECO
+     - transmit repeaters at x 264 to 538 um
+
+The trunks below the root are therefore the tree builder's. The figures hold with margin over
+two builds at a fixed thread count, which repeat the trees exactly.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~

@@ -520,6 +520,16 @@ $(TOP_BUILD)/link_bank.png: $(TOP_BUILD)/final.odb flow/link_bank/routed_picture
 	@$(top_backend_environment) LAYOUT_DEF=$(TOP_BUILD)/final.def PICTURE=$@ PICTURE_WIDTH=1200 \
 	    $(call draw_layout,flow/link_bank/routed_picture.tcl,$(TOP_BUILD)/final_picture.log)
 
+# Cells that the layout added to the synthesized top, by kind, unit and stage. The routed
+# DEF is read, as the open timer cannot read the router's database.
+$(TOP_BUILD)/reports/added_cells.txt: $(TOP_BUILD)/final.odb flow/link_bank/added_cells.tcl flow/common/units.tcl
+	@mkdir -p $(@D)
+	@$(top_backend_environment) ADDED_CELLS_REPORT=$@ $(call run_openroad,flow/link_bank/added_cells.tcl,$(TOP_BUILD)/added_cells.log)
+
+.PHONY: link_bank-added-cells
+link_bank-added-cells: $(TOP_BUILD)/reports/added_cells.txt
+	@cat $<
+
 # The congestion report shares the table of areas with the route.
 $(TOP_BUILD)/congestion.txt: flow/link_bank/route_areas.tcl
 

@@ -105,7 +105,23 @@ setup +221.5 ps and hold +83.8 ps, transmit setup +96.6 ps and hold +64.5 ps at 
 Verdicts: ``excerpts/clean_af521f1_link_bank.txt`` and ``excerpts/clean_af521f1_lane.txt``.
 The make ran from 05:32 to 07:27 UTC and exited 0.
 
-Items that stay open outside the sign-off command: the clock trunks below the root are built
-by the tree builder, not by script; the top's own cells (48,391 at synthesis) exceed the
-38,000 that the specification plans, though the size check passes (48,317 of at most
-57,000); power and memory paths rest on the memories' typical-only views (estimates).
+The top's verdict line gives clock_latency_ns 0.543 and clock_skew_ns 0.440. The command
+takes both from shift mode at SS, where scan_clk reaches all 16,191 clock pins of the top
+(16,176 registers and 15 lockup latches) as one clock. The latency is the mean arrival over
+those pins (the shift constraints' reference register u_decoder.rd_due[1] stands at that
+mean, 543.2 ps), and the skew is the spread from the divider flop u_clock_reset.div_fr at
+141.5 ps to the lockup latch scan_lockup_2_2 at 581.6 ps, read from the command's arrivals
+(timing/shift/SS/sta.tsv). No timing path joins those two pins in either direction. The
+divider flops are clocked from the root multiplexer's net ahead of every tree, and the own
+clock figures leave them out as the clocks' sources. The latch hangs on the deepest gated
+clk_fr branch, where chain 2 passes into the clk_q tree. The figures are therefore the spread
+of the root and the three trees in shift mode, not a skew that a path sees. The skews of
+register pairs are those of the flat clock figures above, 54.3 ps within a clock and 41.0 ps
+between clocks. The first run gave 0.543 and 0.439 ns by the same pins.
+
+Items that stay open outside the sign-off command: the top's own cells (48,391 at synthesis)
+exceed the 38,000 that the specification plans, though the size check passes (48,317 of at
+most 57,000); power and memory paths rest on the memories' typical-only views (estimates).
+The clock trunks are described as built in the implementation plan, section Clock trees: the
+clock step places the root, the trunks that feed it with their repeaters and the gate copies,
+and the tree builder builds every level below them.

@@ -19,13 +19,13 @@ gds = "build/link_bank_eco/final.gds"
 
 # What the ECO leaves alone. Left out: netlist and logic, which the new function changes;
 # base_layers, since new cells stand on sites that fillers held; and the routing layers that
-# the rerouted nets use (M1 to M6).
+# the rerouted nets use (M1 to M7). M8 and M9 carry only the power grid.
 [frozen]
 start = "build/link_bank/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M7", "M8", "M9"]
-except = ["FILLER_*", "u_decoder.cfg_fault_inject*"]
-reason = "fillers give way to the new cells, and the nine new registers are new sinks of the clk_fr tree"
+layers = ["M8", "M9"]
+except = ["u_decoder.cfg_fault_inject*"]
+reason = "the nine new registers are new sinks of the clk_fr tree"
 
 [[macro]]
 name = "fakeram7_256x256"
