@@ -343,6 +343,10 @@ The arrival edge T of a frame is the start of the clk_ln cycle in which the last
 word0 is on the rx_data port of the latest lane. The lanes of one frame may arrive at different
 times. For the same word, the cycles that deliver its last bit on the eight lanes may be at most
 29 ns apart (2 × DESKEW_DEPTH - 1). Within that range the skew does not change the latency.
+Beyond it the block delivers no frame. Up to 32 ns it still trains and sets trained, but the
+entries of the earliest lane are overwritten before they are read, so every frame fails its
+CRC and is discarded with ds_nak = 1, and ds_expected stays unchanged until a block reset and
+training within the range. From 33 ns training may not complete.
 
 Downstream frame
 ----------------
