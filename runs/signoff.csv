@@ -27,3 +27,18 @@ link_bank,setup_slack_ns,0.096829
 link_bank,synth_cells,48391
 link_bank,timed_endpoints,92019
 link_bank,wire_length_um,1.80576e+06
+link_bank_eco,bench_read_latency_max_ps,35000
+link_bank_eco,bench_read_latency_spread_ps,0
+link_bank_eco,bench_upstream_lines_per_kframe,1750
+link_bank_eco,cell_area_um2,12111.2
+link_bank_eco,core_area_um2,154077
+link_bank_eco,die_area_um2,157697
+link_bank_eco,excepted_endpoints,0
+link_bank_eco,exceptions,5
+link_bank_eco,hold_slack_ns,0.011315
+link_bank_eco,period_ns,1
+link_bank_eco,power_mw,174.377
+link_bank_eco,setup_slack_ns,0.096594
+link_bank_eco,synth_cells,48834
+link_bank_eco,timed_endpoints,92064
+link_bank_eco,wire_length_um,1.8074e+06
