@@ -13,7 +13,9 @@ rising at 0, 4 and 8. A finding stays open until the test or run in the last col
 The bench runs named below passed in the top sign-off of the layout of commit f6d9ec4, on the
 RTL and in gate-level simulation of the synthesized and routed netlists, and with both seeds
 where sign-off runs two. Sign-off checks are those of the same run. The protocol and pipeline
-models passed with no error (protocol and pipeline models, section Results).
+models passed with no error (protocol and pipeline models, section Results). The runs named in rows FI-1 to
+FI-7 are those of release 1.1, on the copy of the sources that the ECO patches make, and pass
+in its sign-off (run record ECO: upstream fault injection).
 
 .. list-table::
    :header-rows: 1

@@ -8,6 +8,16 @@ lane's pins in each direction. It holds 16 SRAM macros and eight copies of the h
 ``lane`` partition. Its protocol and ports are given in the interface specification. This
 manual gives what the chip needs to place, supply, clock, reset and test the block.
 
+Release 1.1 adds upstream fault injection, register 8'h12 of the configuration packets
+(interface specification, sections Configuration registers and Upstream fault injection). It
+was made as an ECO on the routed top of release 1.0: 46 cells added beside the decoder and
+the response builder, no cell moved, removed or resized, 114 nets rerouted, and the outline,
+pins, pin order, placement, clock tree and supply mesh unchanged (run record ECO: upstream
+fault injection). Everything this manual gives for placing, supplying, clocking and resetting
+the block therefore holds for release 1.1 as for release 1.0, and the lane is that of release
+1.0. The hand-off views (``make handoff``) are those of release 1.1. Its figures that differ
+are listed in `Release 1.1`_.
+
 Unless a table names another run, the figures come from the build of commit 5c83183 from a
 clean checkout. Release 1.0 is the clean-checkout build of commit af521f1, which differs from
 it only by the ECO's repair of the forwarding gates' enable: its sign-off under the release
@@ -748,8 +758,8 @@ now timed at ``tx_clk_N`` and meet it on every lane (`Port budgets`_).
      - Closed in release 1.0: the ECO stage repairs the nets that scan_mode holds, and the
        release run's electrical check passes.
    * - top's own cells
-     - 48,391 at synthesis (48,291 before the forwarded clocks, commit f6d9ec4) against the
-       ceiling of 38,000 in the specification's limits
+     - 48,391 at synthesis (48,291 before the forwarded clocks, commit f6d9ec4; 48,834 for the
+       patched RTL of release 1.1) against the ceiling of 38,000 in the specification's limits
      - Open. The size check counts 48,317 cells without buffers and ties, takes 38,000 as the
        planned figure and passes up to 57,000, so sign-off passes.
    * - memory views
@@ -778,6 +788,51 @@ now timed at ``tx_clk_N`` and meet it on every lane (`Port budgets`_).
    * - parasitics
      - 326.7 pF of wire at SS and at FF
      - One set of RC rules serves the slow and the fast corner.
+
+Release 1.1
+-----------
+
+A host arms the injection with a configuration packet to address 8'h12 whose data bit 8 is
+set and whose bits [7:0] name a group sequence number. The next sequenced group with that
+number sent for the first time leaves with bit 7 of its sequence number inverted and good
+lane CRCs, the host discards it and NAKs it, and the replay delivers it intact. The register
+disarms itself, is cleared by rst_ln_n and rst_fr_n and kept through rst_q_n, and cannot be
+read back. A tester sees the injection as a received group whose number is the armed number
+XOR 8'h80. With the register never written the block behaves as release 1.0, and a spoiled
+group changes no read's issue or placement at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - setup, hold slack at sign-off
+     - +96.6 ps, +11.3 ps
+     - +96.6 ps, +10.2 ps
+   * - hold at FF, functional and shift mode
+     - +13.8 ps, +11.3 ps
+     - +13.9 ps, +10.2 ps
+   * - flat timing with the lanes' netlists
+     - setup +71 ps, hold +11 ps
+     - setup +71 ps, hold +15 ps
+   * - clock insertion at SS, clk_ln, clk_fr, clk_q
+     - 519.2, 519.9, 537.2 ps
+     - 519.2, 519.8, 537.1 ps
+   * - top's own cells routed, cell area
+     - 80,351, 12,111 um2
+     - 80,305, 12,103 um2
+   * - scan chains of the top
+     - 8, chain 2 with 5,657 flops, the others 5,648
+     - 8 of 5,648
+   * - power on the workload (estimate), static IR drop
+     - 174.4 mW, 0.90%
+     - 174.4 mW, 0.90%
+
+The figures of release 1.1 come from the sign-off of its configuration recorded at commit
+d3a6c04 and from the own checks on the same layout. Scan patterns for the new registers must
+follow the longer chain 2.
 
 Hand-off views
 --------------

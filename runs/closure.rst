@@ -115,8 +115,9 @@ tree, on one placement::
 
 The two builds of the matched trees gave the same clock tree report to the last digit at the
 tree step, and final figures within 0.2 ps, since the flow repeats exactly at a fixed thread
-count. The trunks below the root are still built by the tree builder, not by script: the
-targets are met, but by the flow's settings rather than by a fixed trunk.
+count. The clock step places the root, the trunks that feed it with their repeaters and the
+gate copies, and the tree builder builds every level below them; the implementation plan,
+section Clock trees, describes the structure as built.
 
 Classes without a failure in this round
 ---------------------------------------

@@ -112,9 +112,19 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 0
      - 12,103 um2 own cells, 157,697 um2 die
+   * - `eco_fault_injection`_
+     - top, release 1.1, ECO on release 1.0's routed top (commit d3a6c04)
+     - ECO to GDS, full sign-off of the ECO's configuration, SIGNOFF PASS, frozen check passes
+     - +96.6
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 12,111 um2 own cells, 46 cells added, 157,697 um2 die
 
 .. _closure: closure.rst
 .. _release_1.0: release_1.0.rst
+.. _eco_fault_injection: eco_fault_injection.rst
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_first_placement: top_first_placement.rst
 .. _lane_signoff: lane_signoff.rst

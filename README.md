@@ -13,66 +13,73 @@ placed eight times, and the `link_bank` top with its 16 SRAM macros.
 
 ## Status
 
-**Release 1.0 is signed off.** From a fresh clone with an empty build, `make signoff` under
-the release bars gives SIGNOFF PASS at both levels (lane 27 checks, top 31 checks, commit
-af521f1) and every own check passes (`runs/release_1.0.rst`). The first clean-checkout run,
-of commit 5c83183, failed one electrical item at the top (the forwarding gates' shared enable
-at 525 ps of slew), which the ECO stage now repairs.
+**Release 1.1** adds upstream fault injection: configuration register 8'h12 spoils one chosen
+upstream group on its first transmission (bit 7 of its sequence number inverted), so that a
+host's replay handling can be tested; the replay ring then delivers the group intact
+(interface specification, section Upstream fault injection). It is a functional ECO on
+release 1.0. The frozen sources still build release 1.0; the RTL and test changes are the
+patches in `eco/`, which `make` applies to a copy, and `eco/fault_injection.tcl` edits release
+1.0's routed top: 46 cells added, none moved, removed or resized (`runs/eco_fault_injection.rst`).
+The lane and its views are those of release 1.0.
 
-The word ports are timed against the forwarded clocks at their pins and pass at every lane
-(`runs/excerpts/clean_af521f1_ports.txt`). Clock insertion now meets its margins: 519.2 ps
-for clk_ln against the 570 ps target, with clk_ln matched to clk_fr at the lanes' pins
-(`runs/closure.rst`). Open, and listed there: the clock trunks below the root are still the
-tree builder's, not scripted; the top's own cells exceed the specification's ceiling as the
-plan counts them (below); power and memory timing rest on typical-only SRAM views.
+Release 1.1 sign-off: RELEASE_11_STATUS
+
+**Release 1.0** (commit af521f1) stays signed off as recorded in `runs/release_1.0.rst`: SIGNOFF
+PASS at both levels under the release bars (lane 27 checks, top 31) with every own check
+passing. `make signoff-1.0` repeats its sign-off.
+
+Open: the top's own cells exceed the specification's ceiling as the plan counts them (below);
+power and memory timing rest on typical-only SRAM views. The clock structure is described as
+built in the implementation plan, section Clock trees: the clock step places the root, the
+trunks that feed it with their repeaters and the gate copies, and the tree builder builds every
+level below them.
 
 RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded clocks (commit
-58eeeec, for the design review's SR-5). The layout picture is the floorplan as built;
-`runs/link_bank_clock.png` shows the top's clock trees.
+58eeeec, for the design review's SR-5); release 1.1 changes it only through `eco/`. The layout
+picture is the floorplan as built; `runs/link_bank_clock.png` shows the top's clock trees.
 
-Figures below come from the release run, the clean-checkout sign-off of commit af521f1
-(`runs/release_1.0.rst`); rows not marked "release build" come from the first clean-checkout run of
-commit 5c83183, whose build differs only by the ECO's repair of the forwarding enable.
+Figures of release 1.1 come from the sign-off of `signoff/link_bank_eco.toml` recorded at commit
+d3a6c04 and from the own checks on the ECO's database at commit 3deecc9, whose layout is the
+same; the release run is named where it gives the figure.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Read latency, max | 46,000 ps | 35,000 ps (RTL and netlists) | bench `test=latency`, sign-off `goals` |
-| Read latency, spread | 0 ps | 0 ps | bench `test=latency`, sign-off `goals` |
-| Upstream lines per 1000 frames | at least 1,750 | 1,750 | bench `test=workload` |
-| Coverage, lines and branches | 90% | 99.5% and 99.2% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (commits 5c83183 and af521f1) | lane sign-off |
-| Lane: setup and hold slack | 0 ps | +71.1 ps, +14.4 ps | lane sign-off |
-| Lane: cells | 42,000 ceiling | 13,294 at synthesis (size check: 13,292 of 63,000) | lane sign-off `size` |
-| Top: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks (af521f1); 29 of 30 on 5c83183 | top sign-off |
-| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +96.6 ps, +10.2 ps | top sign-off `slack`, release build |
-| Receive words against rx_clk_k, each lane | 0 ps | setup +221.5 ps (SS), hold +83.8 ps (FF) at worst | top sign-off, `runs/port_slack.py`, release build |
-| Transmit words against tx_clk_k, each lane | 0 ps | setup +96.6 ps (SS), hold +64.5 ps (FF) at worst | top sign-off, `runs/port_slack.py`, release build |
-| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,391 at synthesis, over the ceiling as the plan counts; size check 48,317 (at most 57,000), passes | top synthesis, sign-off `size` |
-| Top: die area | 157,000 to 157,700 um2 | 157,697 um2 (561.6 x 280.8 um) | sign-off `goals` |
-| Top: static IR drop | 2% | 0.90% (VDD), 0.69% (VSS) | top sign-off `ir` |
-| Top: DRC, LVS | clean | clean | top sign-off |
-| Top: clock-pin slew at TT | 60 ps | 45.0 ps | top sign-off `clocks` |
-| Top: power, workload | none | 174.4 mW (estimate) | top sign-off `power` |
-| clk_ln insertion at SS, lane flops included | 570 ps (specification 600 ps) | 519.2 ps (519.4 ps on a second build) | `make clock-figures`, release build |
-| clk_fr, clk_q insertion at SS | 680 ps (specification 715 ps) | 519.8 ps, 537.1 ps | `make clock-figures`, release build |
-| Skew within a clock, between clocks, SS and FF | 90 ps (specification 100 ps) | 54.3 ps, 41.0 ps | `make clock-figures`, release build |
-| Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +15 ps | `make flat-timing`, release build |
-| Scan shift, routed netlists | every chain, forwarded clocks low | 8 top chains of 5,648 flops and the lane's; clocks low in all 904,959 samples | `make scan-shift` |
-| SLVT share | 32% | 0.0% (lane), 1.3% (top's own cells), 0.5% (whole) | `make slvt-share`, release build |
-| CI | passes, about 20 minutes | 9 passed, 0 failed, 575 s (4 threads, commit d10b6d5) | `make ci` |
+| Target | Limit | Release 1.1 | Release 1.0 (af521f1) | Run |
+|---|---|---|---|---|
+| Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 (RTL and routed netlists, deskew range ends included) | 35,000 ps, 0 | bench `test=latency`, `make netlist-latency` |
+| Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
+| Coverage, lines and branches | 90% | 99.5%, 99.2% (with the injection tests, commit d3a6c04) | 99.5%, 99.2% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Lane: sign-off | SIGNOFF PASS | release 1.0's lane | SIGNOFF PASS, 27 checks | lane sign-off |
+| Top: sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (d3a6c04) | SIGNOFF PASS, 31 checks | top sign-off |
+| ECO: cells added, moved | at most 46, 0 | 46, 0 (none removed or resized) | - | sign-off `frozen`, `goals` |
+| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +96.6 ps, +11.3 ps | +96.6 ps, +10.2 ps | top sign-off `slack` |
+| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,834 at synthesis of the patched RTL; size check 48,757 of 57,000 | 48,391; size check 48,317 of 57,000 | sign-off `size` |
+| Top: die area | 157,000 to 157,700 um2 | 157,697 um2 | 157,697 um2 | sign-off `goals` |
+| Top: static IR drop | 2% | 0.90% (VDD), 0.69% (VSS) | 0.90% (VDD) | top sign-off `ir` |
+| Top: DRC, LVS | clean | clean | clean | top sign-off |
+| Top: power, workload | none | 174.4 mW (estimate) | 174.4 mW (estimate) | top sign-off `power` |
+| clk_ln, clk_fr, clk_q insertion at SS, lane flops included | 570, 680 ps (specification 600, 715 ps) | 519.2, 519.9, 537.2 ps | 519.2, 519.8, 537.1 ps | `make clock-figures` |
+| Skew within a clock, between clocks | 90 ps (specification 100 ps) | 54.3 ps, 41.2 ps | 54.3 ps, 41.0 ps | `make clock-figures` |
+| Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +11 ps | setup +71 ps, hold +15 ps | `make flat-timing` |
+| Scan shift, routed netlists | every chain | 8 top chains (chain 2 5,657 flops, the others 5,648) and the lane's 3,626 | 8 of 5,648 | `make scan-shift` |
+| Four-state reset, SLVT share | no unknown output, 32% | pass, 1.3% of the top's own cells | pass, 1.3% | `make reset-x slvt-share` |
+| CI | passes, about 20 minutes | CI_11_STATUS | 9 passed, 575 s | `make ci` |
 
-Figures marked as estimates rest on the memories' typical-only timing views.
+Figures marked as estimates rest on the memories' typical-only timing views. The sign-off's
+clock_skew_ns (0.440) and clock_latency_ns (0.543) are shift-mode figures over every clock pin,
+from the divider flop to the latest lockup latch, between which no path runs; the integration
+manual, section Clocks in shift mode, explains them.
 
 ## Building
 
-    make bench                 lock, design and bench checks of the top
+    make bench                 lock, design and bench checks of the current top, on the patched copy
+    make eco-final             release 1.1: the ECO on release 1.0's routed top, to GDS
     make lane-place            lane through placement
     make link_bank-place       top through placement
     make THREADS=8 link_bank-final   both levels to GDS, ECO included (about 25 minutes on 8 threads)
-    make signoff               both levels to GDS, the sign-off command on each, and the own checks
+    make signoff               release 1.1: both levels to GDS with the ECO, the sign-off command on each, and the own checks
+    make signoff-1.0           the same for release 1.0
     make checks-bad            the own checks on their faulty inputs
-    make THREADS=8 handoff     views of both levels for integration, checked, with a manifest
+    make THREADS=8 handoff     views of release 1.1 for integration, checked, with a manifest
     make link_bank-transmit-floor   the transmit words against the clk_ln pin on the shortest clock
     make model                 protocol and pipeline models (outside CI)
     make ci                    what CI runs (`bash .ci/run`)
@@ -97,7 +104,8 @@ shift-mode stretch at its start, held low.
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | floorplan, scan, power grid, placement, clock tree and forwarded clocks, hold, routing, ECO, pictures and hand-off scripts of each level |
 | `checks/` | the project's own checks: scan shift, four-state reset, SLVT share, latency on netlists, flat timing, clock figures, hand-off views |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | release 1.1: the RTL and test patches on release 1.0, the ECO script and its make rules |
+| `signoff/` | sign-off configurations (release 1.1's top: `link_bank_eco.toml`), the locked limits and the pending list |
 | `doc/` | interface specification, implementation plan, integration manual, design review, protocol models |
 | `runs/` | run table, run records, report excerpts and pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
