@@ -22,7 +22,7 @@ patches in `eco/`, which `make` applies to a copy, and `eco/fault_injection.tcl`
 1.0's routed top: 46 cells added, none moved, removed or resized (`runs/eco_fault_injection.rst`).
 The lane and its views are those of release 1.0.
 
-Release 1.1 sign-off: RELEASE_11_STATUS
+Release 1.1 is not yet signed off from a clean checkout: the sign-off of its configuration on the ECO's layout passes (SIGNOFF PASS, 31 checks, commit d3a6c04), and the clean-checkout run under the release bars is the next record.
 
 **Release 1.0** (commit af521f1) stays signed off as recorded in `runs/release_1.0.rst`: SIGNOFF
 PASS at both levels under the release bars (lane 27 checks, top 31) with every own check
@@ -62,7 +62,7 @@ same; the release run is named where it gives the figure.
 | Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +11 ps | setup +71 ps, hold +15 ps | `make flat-timing` |
 | Scan shift, routed netlists | every chain | 8 top chains (chain 2 5,657 flops, the others 5,648) and the lane's 3,626 | 8 of 5,648 | `make scan-shift` |
 | Four-state reset, SLVT share | no unknown output, 32% | pass, 1.3% of the top's own cells | pass, 1.3% | `make reset-x slvt-share` |
-| CI | passes, about 20 minutes | CI_11_STATUS | 9 passed, 575 s | `make ci` |
+| CI | passes, about 20 minutes | not yet run on release 1.1 | 9 passed, 575 s | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing views. The sign-off's
 clock_skew_ns (0.440) and clock_latency_ns (0.543) are shift-mode figures over every clock pin,
