@@ -64,3 +64,11 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
 
 .PHONY: eco-final
 eco-final: $(ECO_BUILD)/final.gds
+
+# picture of the new cells in the routed top
+$(ECO_BUILD)/eco.png: $(ECO_BUILD)/final.odb eco/picture.tcl
+	@$(top_backend_environment) LAYOUT_DEF=$(ECO_BUILD)/final.def PICTURE=$@ PICTURE_WIDTH=900 \
+	    $(call draw_layout,eco/picture.tcl,$(ECO_BUILD)/picture.log)
+
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco.png
