@@ -62,7 +62,7 @@ same; the release run is named where it gives the figure.
 | Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +11 ps | setup +71 ps, hold +15 ps | `make flat-timing` |
 | Scan shift, routed netlists | every chain | 8 top chains (chain 2 5,657 flops, the others 5,648) and the lane's 3,626 | 8 of 5,648 | `make scan-shift` |
 | Four-state reset, SLVT share | no unknown output, 32% | pass, 1.3% of the top's own cells | pass, 1.3% | `make reset-x slvt-share` |
-| CI | passes, about 20 minutes | not yet run on release 1.1 | 9 passed, 575 s | `make ci` |
+| CI | passes, about 20 minutes | 10 passed, 0 failed, 522 s (4 threads, commit d3a6c04) | 9 passed, 575 s | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing views. The sign-off's
 clock_skew_ns (0.440) and clock_latency_ns (0.543) are shift-mode figures over every clock pin,
