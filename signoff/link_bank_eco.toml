@@ -102,6 +102,24 @@ patch = "tests/cases/forwarded_clocks/enable_high.patch"
 build = "make eco-sources"
 fails = "bench"
 
+# Faults in the new logic, planted in the patched copy of the sources. No mutant of the
+# default draw falls in the few new lines, so these stand for them.
+[[fault]]
+patch = "tests/cases/fault_injection/never_spoiled.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_injection/no_disarm.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_injection/kept_through_fr_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_injection/spoils_unsequenced.patch"
+fails = "bench"
+
 # targets of the ECO
 # Synthesis of the patched RTL gives the function 40 cells of its own (9 registers, 31 gates)
 # and shares the address and data decode of registers 8'h10 and 8'h11 with it. The ECO builds
