@@ -643,7 +643,9 @@ disarms the register without spoiling anything.
 
 Each group is judged at its judging edge J, the clk_fr edge at or before the point 11 ns ahead
 of the start of the cycle in which its control word-time is on the east pins. For the group that
-starts at word-time 8n this is t0 + 8n + 2 with either transmit pad. The group is judged against
+starts at word-time 8n this is t0 + 8n + 2 with either transmit pad. A packet therefore applies
+when its release edge is at least 11 ns (transmit pad 0) or 12 ns (transmit pad 1) ahead of
+that cycle. The group is judged against
 the value written by the last packet whose release edge is at or before J. When the group is
 spoiled, the register disarms at J (bit 8 is cleared and bits [7:0] keep their value), and the
 value of a packet released after J stands.
@@ -681,7 +683,8 @@ that no replay or rewind affects.
        that of a group in the replay
      - A replayed group is never spoiled. The groups that already hold reserved word-times
        and are sent for the first time before the replay are judged as above. Otherwise the
-       register stays armed for the first new group with the number after the replay.
+       register stays armed for the next group with the number that is sent for the first
+       time after the replay, 256 numbers later when the number is in the replay.
    * - the host NAKs the spoiled group while another rewind is pending or in progress
      - The NAK is ignored apart from its acknowledgement. That rewind's replay contains the
        spoiled group and delivers it intact.

@@ -112,5 +112,18 @@ What failed on the way
   threads and checked byte for byte against the release 1.0 clean-checkout build before the
   sign-off above.
 
+No mutant of the sign-off's draw falls in the new lines, with the default seed or with seeds
+2 and 3 on the patched copy, so four faults planted in the new logic stand for them as
+``[[fault]]`` entries (never spoiled, no disarm, kept through the clk_fr domain reset,
+unsequenced groups compared); all four fail the bench (``signoff run --only faults``, commit
+2c52d63). Ten more faults of the new logic were caught in scratch runs while the tests were
+written; two (the register written by any address, or by address bits [6:0] alone) survived
+at first and are now caught by packets to the neighbouring addresses. The draws of seeds 2
+and 3 leave four survivors each in release 1.0's logic (scheduler issue and staging, the lane's
+deskew and aligner, a clock gate and the clk_fr multiplexer); they survive release 1.0's bench
+as well and stay listed here without a better test.
+
 Not checked: no test patterns or fault coverage exist for the new registers beyond the scan
-shift, which passes through the longer chain 2 (5,657 flops, inverted output).
+shift, which passes through the longer chain 2 (5,657 flops, inverted output). The bench
+cannot see that bits [7:0] keep their value on disarm, and it requires only that a group
+NAKed during another rewind's hold-off is replayed, not when.
