@@ -121,10 +121,20 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 0
      - 12,111 um2 own cells, 46 cells added, 157,697 um2 die
+   * - `release_1.1`_
+     - both levels, commit d3a6c04, fresh clone, release bars
+     - full sign-off with the ECO, SIGNOFF PASS at both levels, own checks pass
+     - +96.6
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 12,111 um2 own cells, 157,697 um2 die
 
 .. _closure: closure.rst
 .. _release_1.0: release_1.0.rst
 .. _eco_fault_injection: eco_fault_injection.rst
+.. _release_1.1: release_1.1.rst
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_first_placement: top_first_placement.rst
 .. _lane_signoff: lane_signoff.rst

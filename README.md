@@ -22,7 +22,7 @@ patches in `eco/`, which `make` applies to a copy, and `eco/fault_injection.tcl`
 1.0's routed top: 46 cells added, none moved, removed or resized (`runs/eco_fault_injection.rst`).
 The lane and its views are those of release 1.0.
 
-Release 1.1 is not yet signed off from a clean checkout: the sign-off of its configuration on the ECO's layout passes (SIGNOFF PASS, 31 checks, commit d3a6c04), and the clean-checkout run under the release bars is the next record.
+**Release 1.1 is signed off** (commit d3a6c04): from a fresh clone, `make signoff` under the release bars gives SIGNOFF PASS at the lane (27 checks) and at the ECO's top (32 checks, frozen check passing), and every own check passes on the ECO's database (`runs/release_1.1.rst`). A picture of the ECO's cells is `runs/link_bank_eco.png`.
 
 **Release 1.0** (commit af521f1) stays signed off as recorded in `runs/release_1.0.rst`: SIGNOFF
 PASS at both levels under the release bars (lane 27 checks, top 31) with every own check
@@ -48,8 +48,8 @@ same; the release run is named where it gives the figure.
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
 | Coverage, lines and branches | 90% | 99.5%, 99.2% (with the injection tests, commit d3a6c04) | 99.5%, 99.2% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Lane: sign-off | SIGNOFF PASS | release 1.0's lane | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (d3a6c04) | SIGNOFF PASS, 31 checks | top sign-off |
+| Lane: sign-off | SIGNOFF PASS | release 1.0's lane, SIGNOFF PASS under the release bars, 27 checks (d3a6c04) | SIGNOFF PASS, 27 checks | lane sign-off |
+| Top: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 32 checks (clean checkout of d3a6c04) | SIGNOFF PASS, 31 checks | top sign-off |
 | ECO: cells added, moved | at most 46, 0 | 46, 0 (none removed or resized) | - | sign-off `frozen`, `goals` |
 | Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +96.6 ps, +11.3 ps | +96.6 ps, +10.2 ps | top sign-off `slack` |
 | Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,834 at synthesis of the patched RTL; size check 48,757 of 57,000 | 48,391; size check 48,317 of 57,000 | sign-off `size` |
