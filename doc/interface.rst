@@ -611,6 +611,11 @@ it is ignored as described below. A rewind proceeds as follows:
    acknowledged by then nothing is replayed.
 4. New groups follow the last replayed group, and reads issue again in time for them.
 
+The first word of the replayed group is on the east pins in the cycle that starts 25 to 35 ns
+after the arrival edge of the NAK that starts the rewind, with either transmit pad. Of this,
+25 ns is the fixed path from the arrival edge through the ring to the pins, and up to 10 ns is
+the wait for the next group boundary or for a group that already holds reserved word-times.
+
 A NAK that arrives while a rewind is pending or in progress is ignored apart from its
 acknowledgement. A NAK of the group of the last rewind is also ignored while the hold-off runs,
 that is while the arrival edge of its frame is no more than 109 ns after the start of the cycle
@@ -689,8 +694,8 @@ that no replay or rewind affects.
      - The NAK is ignored apart from its acknowledgement. That rewind's replay contains the
        spoiled group and delivers it intact.
    * - the host NAKs the spoiled group during the hold-off of an earlier rewind
-     - The hold-off ignores only NAKs of that rewind's group, so the NAK starts a rewind as
-       `Upstream groups and rewind`_ states.
+     - The hold-off ignores only NAKs of that rewind's group, so the NAK starts a rewind with
+       the timing that `Upstream groups and rewind`_ gives.
    * - packets to 8'h12 in two consecutive frames
      - The later packet replaces the earlier. A group whose judging edge is at or after the
        first release edge and before the second is judged against the first packet, and a
