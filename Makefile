@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include flow/release_1.2.mk
 include flow/handoff.mk
 include flow/pictures.mk
 -include model/model.mk
@@ -24,8 +25,9 @@ help:
 	@echo "make early          constraint checks of both levels on their placed layouts"
 	@echo "make model          protocol and pipeline models (outside CI)"
 	@echo "make ci             what CI runs"
-	@echo "make signoff        release 1.1: both levels to GDS with the ECO, the sign-off command on each, and the own checks"
-	@echo "make signoff-1.0    the same for release 1.0"
+	@echo "make signoff        release 1.2: both levels to GDS, the sign-off command on each, and the own checks"
+	@echo "make signoff-1.1    the same for release 1.1 (signoff-1.0 for release 1.0)"
+	@echo "make release-hashes releases 1.0 and 1.1 rebuilt, against the hashes of their signed-off databases"
 	@echo "make handoff        views of both levels from their final databases, checked, with a manifest"
 
 bench: eco-sources
@@ -40,21 +42,33 @@ ci:
 # Every level to GDS from a clean checkout, the sign-off command on each level, and the
 # project's own checks on the routed netlists. Run outside CI. With -j3 the two sign-offs and
 # the own checks run side by side once both levels are built.
-# The current release is 1.1: the lane of release 1.0, and the top that the ECO script makes
-# from release 1.0's routed top. Release 1.0's top keeps its own targets.
+# The current release is 1.2: the lane of release 1.0, and release 1.1's function laid out
+# again. Releases 1.0 and 1.1 keep their own targets.
 SIGNOFF_CORES ?= $(THREADS)
 signoff-lane: lane-final lane-views
 	$(SIGNOFF) run signoff/lane.toml --out build/signoff/lane -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-top: lane-final lane-views eco-sources eco-final
+signoff-top: lane-final lane-views eco-sources r12-final
+	$(SIGNOFF) run signoff/link_bank_r12.toml --out build/signoff/link_bank_r12 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-checks: lane-final lane-views eco-sources r12-final
+	$(MAKE) -k checks flat-timing clock-figures CHECK_LANE_STAGE=final CHECK_TOP_NETLIST=$(R12_BUILD)/final.v \
+	    FLAT_TOP_NETLIST=$(R12_BUILD)/final.v FLAT_TOP_SPEF='$(R12_BUILD)/final_%.spef' \
+	    RESET_RTL="$(ECO_RESET_RTL)" LATENCY_BENCH="$(ECO_LATENCY_BENCH)"
+
+signoff: signoff-lane signoff-top signoff-checks
+
+# release 1.1: the ECO on release 1.0's routed top
+.PHONY: signoff-1.1 signoff-top-1.1 signoff-checks-1.1
+signoff-top-1.1: lane-final lane-views eco-sources eco-final
 	$(SIGNOFF) run signoff/link_bank_eco.toml --out build/signoff/link_bank_eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-checks: lane-final lane-views eco-sources eco-final
+signoff-checks-1.1: lane-final lane-views eco-sources eco-final
 	$(MAKE) -k checks flat-timing clock-figures CHECK_LANE_STAGE=final CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v \
 	    FLAT_TOP_NETLIST=$(ECO_BUILD)/final.v FLAT_TOP_SPEF='$(ECO_BUILD)/final_%.spef' \
 	    RESET_RTL="$(ECO_RESET_RTL)" LATENCY_BENCH="$(ECO_LATENCY_BENCH)"
 
-signoff: signoff-lane signoff-top signoff-checks
+signoff-1.1: signoff-lane signoff-top-1.1 signoff-checks-1.1
 
 # release 1.0's top and its own checks
 .PHONY: signoff-1.0 signoff-top-1.0 signoff-checks-1.0
@@ -65,3 +79,14 @@ signoff-checks-1.0: lane-final lane-views link_bank-final
 	$(MAKE) -k checks flat-timing clock-figures CHECK_LANE_STAGE=final CHECK_TOP_STAGE=final
 
 signoff-1.0: signoff-lane signoff-top-1.0 signoff-checks-1.0
+
+# The earlier releases' databases, rebuilt by the current flow, must be the ones that were
+# signed off, byte for byte but for the times in the GDS headers.
+RELEASE_HASHES = runs/release_1.0.sha256 runs/release_1.1.sha256
+.PHONY: release-hashes release-hashes-bad
+release-hashes: link_bank-final eco-final
+	@python3 flow/release_hashes.py $(RELEASE_HASHES)
+
+# The comparison must fail on a list whose DEF hash differs in one digit.
+release-hashes-bad: link_bank-final
+	@if python3 flow/release_hashes.py tests/cases/release_hashes/altered_def.sha256; then echo "the comparison passed an altered hash"; exit 1; fi

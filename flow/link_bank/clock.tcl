@@ -321,9 +321,45 @@ proc copy_gate {gate iterms name} {
     return $net
 }
 
+# memories
+# With a lead set, the memories come off clk_fr while the trees are built. Balanced with the
+# registers that write them, a memory took its edge up to 70 ps after them at FF, and every
+# write data bit then needed four hold buffers for the memory's 50 ps of hold. A memory whose
+# clock comes through a gate of its own has that gate beside its clock pin, and the gate's
+# clock input is what comes off. The gate is sized up in the clock trees' threshold voltage:
+# the RTL's ICGx1 took 192 ps and a 389 ps edge at SS into the memory's 26 fF clock pin.
+set memory_clocks {}
+set memory_gates {}
+if {[info exists ::env(MEMORY_CLOCK_LEAD)]} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq $::env(DESIGN_PARTITION)} continue
+        set clock_term [$inst findITerm $::env(MEMORY_CLOCK_PIN)]
+        set sink $clock_term
+        set gate [driver [$clock_term getNet]]
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+            set pin [$clock_term getBBox]
+            set box [$inst getBBox]
+            set pin_y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+            if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+                set pin_x [expr {[microns [$box xMin]] - $::env(MEMORY_GATE_OFFSET)}]
+            } else {
+                set pin_x [expr {[microns [$box xMax]] + $::env(MEMORY_GATE_OFFSET)}]
+            }
+            place_inst -name [$gate getName] -location [list $pin_x $pin_y]
+            replace_cell [$gate getName] $::env(MEMORY_GATE_CELL)
+            lappend memory_gates $gate
+            set sink [$gate findITerm CLK]
+        }
+        dict set memory_clocks [$inst getName] $sink
+        $sink disconnect
+    }
+    puts "clock: [dict size $memory_clocks] memories off clk_fr while the trees are built, [llength $memory_gates] behind gates of their own"
+}
+
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $memory_gates} {
         lappend gates $inst
     }
 }
@@ -365,7 +401,7 @@ detailed_placement
 # The memories stay on clk_fr while the trees are built. Taken off and hung on the nearest
 # register leaf afterwards, the data memories ended 100 to 240 um from their leaf buffers,
 # since the registers next to them are gated; left on, the tree builder balances them with
-# the registers.
+# the registers. With a lead set they are handled apart, as above.
 
 # trees
 # The gated branches are built first, so that the trees above see their delay when they
@@ -432,6 +468,86 @@ if {[llength $matching]} {
 set means [tree_means]
 puts "clock: [llength $matching] delay buffers at the roots, mean arrivals at the slow corner: $means"
 source flow/link_bank/forward.tcl
+
+# memory clocks
+# The memories get a tree of their own from the clk_fr root, whose root takes delay buffers
+# until their mean arrival at the slow corner is the lead ahead of the registers that write
+# them.
+proc pin_arrival {pin corner} {
+    set times [edge_arrival [get_pins $pin] clk_fr $corner]
+    if {![llength $times]} {
+        error "clock: clk_fr does not reach $pin"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / 2.0}]
+}
+
+proc writer_arrival {name} {
+    set times {}
+    foreach pin [get_fanin -to [get_pins $name/* -filter "direction == input"] -startpoints_only] {
+        if {![get_property $pin is_register_clock]} continue
+        set arrival [edge_arrival $pin clk_fr ss]
+        if {[llength $arrival]} {
+            lappend times [expr {[tcl::mathop::+ {*}$arrival] / 2.0}]
+        }
+    }
+    if {![llength $times]} {
+        error "clock: no clk_fr register writes $name"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc memory_means {memories} {
+    estimate_parasitics -placement
+    set memory_sum 0.0
+    set writer_sum 0.0
+    foreach name $memories {
+        set memory_sum [expr {$memory_sum + [pin_arrival $name/$::env(MEMORY_CLOCK_PIN) ss]}]
+        set writer_sum [expr {$writer_sum + [writer_arrival $name]}]
+    }
+    return [list [expr {$memory_sum / [llength $memories]}] [expr {$writer_sum / [llength $memories]}]]
+}
+
+if {[dict size $memory_clocks]} {
+    set root_net [dict get $tree_nets clk_fr]
+    set memory_root [new_cell $::env(MEMORY_CLOCK_BUFFER) memory_clock_root {*}[location [driver $root_net]]]
+    set memory_net [new_net memory_clock]
+    [pin_term $memory_root input] connect $root_net
+    [pin_term $memory_root output] connect $memory_net
+    foreach sink [dict values $memory_clocks] {
+        $sink connect $memory_net
+    }
+    detailed_placement
+    unset_dont_use $clock_cells
+    clock_tree_synthesis -clk_nets [list [$memory_net getName]] {*}$tree_options
+    set_dont_use $clock_cells
+
+    set memories [dict keys $memory_clocks]
+    lassign [memory_means $memories] memory_mean writer_mean
+    puts [format "clock: memories at %.1f ps at the slow corner, their writers at %.1f" $memory_mean $writer_mean]
+    set memory_delays {}
+    set root_pin [get_pins memory_clock_root/[[[pin_term $memory_root input] getMTerm] getName]]
+    while {1} {
+        set gap [expr {$writer_mean - $::env(MEMORY_CLOCK_LEAD) - $memory_mean}]
+        if {$gap <= 0} break
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $root_pin \
+            -buffer_name memory_clock_delay -net_name memory_clock_delay]
+        lassign [memory_means $memories] next_memory next_writer
+        if {abs($next_writer - $::env(MEMORY_CLOCK_LEAD) - $next_memory) >= $gap} {
+            remove_buffers $buffer
+            break
+        }
+        lappend memory_delays $buffer
+        set memory_mean $next_memory
+        set writer_mean $next_writer
+    }
+    set_dont_touch [concat [list memory_clock_root] $memory_delays [lmap gate $memory_gates {$gate getName}]]
+    foreach name $memories {
+        puts [format "clock: %s at %.1f ps at the slow corner, its writers at %.1f" $name \
+            [pin_arrival $name/$::env(MEMORY_CLOCK_PIN) ss] [writer_arrival $name]]
+    }
+    puts [format "clock: %d delay buffers on the memory tree, memories at %.1f ps, writers at %.1f" \
+        [llength $memory_delays] $memory_mean $writer_mean]
+}
 report_clock_figures $::env(REPORT_DIR)/cts_tree.clocks.txt
 if {[info exists ::env(CLOCK_STOP)] && $::env(CLOCK_STOP) eq "tree"} {
     write_db $::env(BUILD_DIR)/cts_tree.odb
@@ -502,7 +618,16 @@ report_stage_timing cts_tree
 # setup at the slow corner, hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# The kit's delay cells fall under the fractional-drive pattern of the cells to avoid, which
+# keeps weak cells off crowded pins. One of them takes the place of several buffers in hold
+# repair, so they may serve there.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+}
 detailed_placement
 check_placement -verbose
 

@@ -62,7 +62,13 @@ if {[llength $repairs]} {
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
     }
     if {"hold" in $repairs} {
+        if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+            unset_dont_use $::env(HOLD_DELAY_CELLS)
+        }
         repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+        if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+            set_dont_use $::env(HOLD_DELAY_CELLS)
+        }
     }
     puts "eco: [restore_places $layout] unchanged cells put back"
     place_changed_cells $layout

@@ -18,7 +18,13 @@ set_dont_touch [get_cells {u_clock_reset.u_* u_forward_*}]
 # a buffer at every port but the clocks
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The placer's own repair passes run at overflows of 0.3 and 0.18. A limit below the first
+# keeps only the later one, made nearer the cells' final places.
+set placement_options {}
+if {[info exists ::env(PLACE_KEEP_REPAIR_BELOW)]} {
+    lappend placement_options -keep_resize_below_overflow $::env(PLACE_KEEP_REPAIR_BELOW)
+}
+global_placement -timing_driven {*}$placement_options -density $::env(PLACE_DENSITY)
 report_stage_timing gpl
 # The forwarded clocks' ports are where their clocks start, which the timer leaves out of
 # output delays, so only the other ports count as unconstrained here.

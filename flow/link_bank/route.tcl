@@ -21,7 +21,13 @@ report_timing_as_is groute
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -112,6 +112,22 @@ proc serpentine {flops band from_north} {
     return $order
 }
 
+# A tree's flops by the net on their clock pins, north to south by their middle. In the tree
+# each clock gate has a branch of its own, and shift paths that stay on one branch share
+# almost all of their clock path.
+proc gate_groups {flops} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set heights [lsort -integer [lmap flop $members {lindex [$flop getLocation] 1}]]
+        lappend keyed [list [lindex $heights [expr {[llength $heights] / 2}]] $members]
+    }
+    return [lmap entry [lsort -integer -decreasing -index 0 $keyed] {lindex $entry 1}]
+}
+
 # constant driver of a scan output, with the buffers behind it while nothing else reads them
 proc remove_constant {net} {
     set driver ""
@@ -198,7 +214,15 @@ foreach lane_name $lanes {
             set previous [odb::dbNet_create $block scan_lockup_${index}_[llength $counts]_q]
             [$latch findITerm Q] connect $previous
         }
-        set members [serpentine [dict get $groups $root] $band $from_north]
+        if {[info exists ::env(SCAN_GATE_GROUPS)]} {
+            set members {}
+            foreach gate_group [gate_groups [dict get $groups $root]] {
+                lappend members {*}[serpentine $gate_group $band $from_north]
+                set from_north [expr {!$from_north}]
+            }
+        } else {
+            set members [serpentine [dict get $groups $root] $band $from_north]
+        }
         foreach flop $members {
             [$flop findITerm SI] connect $previous
             set previous [output_net $block [$flop findITerm QN] [$flop getName]_scan]

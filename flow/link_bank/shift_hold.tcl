@@ -6,7 +6,13 @@ set_propagated_clock [all_clocks]
 report_stage_timing shift_hold_before
 
 # The trees and everything on the functional paths stay; only hold buffers come in.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+}
 detailed_placement
 check_placement -verbose
 
