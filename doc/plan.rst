@@ -669,3 +669,124 @@ every read by construction. The receive pad makes the latest lane's entry comple
 clk_ln edge, and the transmit pad is its complement. Each read is due in the upstream word-time
 that starts 16 ns plus its bank latency after the decoder releases it, which covers the slower
 of the two clk_q phases of release.
+
+Power and area recovery
+-----------------------
+
+Release 1.2 lays out the top of release 1.1 again, with the same function, lanes, outline and
+pins, and gives back cells that closure spent. Release 1.1's routed top holds 80,351 placed
+cells and 12,111.2 um2 of cells, and draws 174.4 mW on the workload (an estimate on the
+memories' typical-only views), of which 21.6 mW are the top's own cells. The groups below are
+those of section Sizes. Their paths were read on release 1.0's flow after the clock step's
+trees and before its repairs (FF for hold, SS for setup, with the constraints' derates), and
+the figures of the fixes come from the same step of the new flow.
+
+Hold on the memories' write data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Cause.* The worst path runs from ``u_bank_store.u_group_0.slot_data_0[84]`` to
+``u_data_0_0`` pin ``wd_in[84]``. The register's clock arrives at 348.5 ps, its data 54 ps
+later (clk-to-Q 38.6 ps and one OAI22), and the memory's clock at 416.0 ps. With 10 ps of
+uncertainty, 30.6 ps of common path given back and the view's 50 ps of hold, the data are
+required at 445.4 ps, so the path misses by 42.6 ps and by 57.6 ps with the flow's 15 ps
+margin, which four BUFx2 cover. 1,992 of the 2,048 write data pins miss before repair. The
+tree builder balances the memories with the registers, but the writing registers sit on gated
+branches that come out early (the slot gates' registers at 332 to 349 ps) while the memories
+hang on leaves of the free tree at 374 to 386 ps without derates. The data path cannot be
+shorter, and the 50 ps of hold is the view's.
+
+*Fix.* The memories come off clk_fr while the trees are built. Afterwards they get a tree of
+their own from the clk_fr root multiplexer, built by the tree builder, whose root takes delay
+buffers until the memories' mean arrival at SS is 40 ps ahead of the mean of the registers
+that write them. Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
+flow's list of cells to avoid took out with the fractional-drive cells. That list keeps such
+cells away from crowded pins; a delay cell has one input and takes one place of several
+buffers, so the rule was tighter than its reason.
+
+*Cost.* Write data and addresses lose the lead on setup: the worst write data path keeps
+1,051.6 ps at SS (from ``u_group_0.slot_valid[1]``). Reads gain it: ``rd_out`` to the capture
+registers keeps 1,602.9 ps. The memories' clock pins count in the skew within clk_fr, so they
+become its earliest sinks. At the clock step on release 1.0's placement the skew within clk_fr
+at SS rose from 68.8 to 88.0 ps (estimated wires, against 54.3 ps routed in release 1.1), so
+the lead is held at 40 ps, which leaves the routed figure under the 90 ps target. The common
+clock path of a write ends at the multiplexer, 157 ps from the pin at FF, so the derates
+take back about 10 ps of the lead. Crossings from the memories into clk_q registers (the tag
+reads) gain the lead as skew between the clocks, against 35.4 ps in release 1.1 and the 100 ps
+limit. In shift mode the memories' tree hangs on the same multiplexer, and the shift step
+repairs what shift hold needs. The memory tree adds some 40 cells and no congestion.
+
+*Expected.* 1,607 write data pins still miss before repair at the clock step, by 29.0 ps at
+worst, against 1,992 by 42.6 ps; with one delay cell for most of them the group falls from
+7,996 cells to some 1,700.
+
+Hold on scan-in paths
+~~~~~~~~~~~~~~~~~~~~~
+
+*Cause.* The worst path runs from ``u_group_0.slot_data_0[150]`` on the branch of gate
+``u_gate_slot_0`` (349.8 ps) to ``u_group_0.cap_line[252]`` pin SI on a copy of
+``u_gate_capture`` (418.3 ps): 37.7 ps of clk-to-Q against 4.2 ps of hold, 10 ps of uncertainty
+and 30.6 ps of common path, a miss of 14.4 ps and of 29.4 ps with the margin. 2,076 bank store
+scan inputs miss before repair. The chains are stitched at the first placement in rows across
+each tree, so neighbours in a chain sit on the branches of different clock gates, whose
+arrivals differ by up to 70 ps at FF. The flow leaves scan_en free in functional mode, so these
+paths are repaired at the functional clocks; shift mode has the same trees, the same 10 ps of
+hold uncertainty and the same margin, so holding scan_en at 0 there would only move the
+buffers to the shift step.
+
+*Fix.* Within each tree a chain passes the flops of one clock gate before those of the next,
+each gate's flops in rows as before, so that a shift path leaves a gate's branch only once.
+Delay cells serve the paths that still miss.
+
+*Cost.* The chains keep their lengths and lockup latches. Their wires grow, since a chain
+crosses a unit's area once for each gate, on M2 and M3 where the congestion map has room.
+Setup in shift mode has 10 ns.
+
+*Expected.* Some 300 cells, at the points where a chain passes from one gate to the next.
+
+Electrical repair at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Cause.* Timing-driven global placement keeps the buffers of its own repair: 11,900 cells,
+1,102 um2 (+14%), of which 10,466 are BUFx3. Traced back to their drivers, they lie on long
+nets: the lanes' outputs to the frame receiver (264 to 332 a lane), the port nets (958), the
+decoder's write data to the four groups (8 or 9 a bit, some 4,300), the response builder's
+placement selects (15 to 21 each) and four select gates of the bank store (61 to 85 each).
+The nets run 150 to 350 um and break the 320 ps slew limit without repeaters.
+
+*Fix.* None in this release. With the placer's repair turned off (attempt 1 below), placement
+added 9,318 cells instead of 13,331, but the clock step's setup repair then added 5,671
+buffers instead of 2,112 and its design repair 1,928 instead of 465, 1,000 cells more in all.
+The buffers follow from the floorplan's distances.
+
+*Expected.* Unchanged, some 13,900.
+
+Setup repair, ports and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup repair (2,252 cells, 1,300 of them in the transmit retiming strip) and the port buffers
+(885) stay as they are. Power of the top's own cells falls with the hold buffers, which switch
+with the write data and with the shift data only in test. The clock power grows by the
+memory tree's few buffers.
+
+Attempts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Outcome at the clock step
+   * - 1
+     - placer's repair kept out (global_placement -keep_resize_below_overflow 0)
+     - 1,000 cells more: the repair moves to setup repair after the tree
+   * - 2
+     - tree skew bound 15 ps instead of 40
+     - clk_fr skew 97.3 ps instead of 68.2 by the builder's own measure, deeper tree, more
+       hold ends (2,014 write data pins)
+   * - 3
+     - memory tree with 40 ps lead, delay cells for hold
+     - hold buffers 4,924 instead of 10,913
+   * - 4
+     - as 3, chains by clock gate
+     - see the run record

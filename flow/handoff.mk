@@ -1,8 +1,8 @@
 # hand-off views of both levels, from their final databases
-# The current release, 1.1, hands off the lane of release 1.0 and the top that the ECO made.
+# The current release, 1.2, hands off the lane of release 1.0 and the top of release 1.2.
 HANDOFF = build/handoff
-HANDOFF_RELEASE = 1.1
-RELEASE_TOP_BUILD = $(ECO_BUILD)
+HANDOFF_RELEASE = 1.2
+RELEASE_TOP_BUILD = $(R12_BUILD)
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 
@@ -124,7 +124,7 @@ HANDOFF_CHECK_LOGS = $(addprefix $(HANDOFF_CHECKS)/,lane_liberty.log lane_lef.lo
 # manifest
 # It is written last, and only once every check has passed.
 HANDOFF_FILES = $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES)
-HANDOFF_NOTES = --note "link_bank/link_bank.gds=release $(HANDOFF_RELEASE), the top that the ECO script made from release 1.0's routed top" \
+HANDOFF_NOTES = --note "link_bank/link_bank.gds=release $(HANDOFF_RELEASE), release 1.1's function laid out again" \
     --note "link_bank/link_bank_tt.spef=the SS extraction, as the kit has one set of extraction rules"
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_CHECK_LOGS) flow/manifest.py FORCE

@@ -15,8 +15,11 @@ foreach port [all_inputs -no_clocks] {
     set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
     if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} continue
     if {[get_name $port] in {scan_clk scan_mode}} continue
+    # Brackets of a bus bit are kept out of the new names, which an extracted netlist
+    # escapes otherwise than the layout.
+    set name [regsub -all {[][]} [$net getName] _]
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
-        -buffer_name [$net getName]_port -net_name [$net getName]_port
+        -buffer_name ${name}_port -net_name ${name}_port
     puts "clock: port buffer on [get_name $port]"
 }
 
