@@ -48,13 +48,13 @@ SIGNOFF_CORES ?= $(THREADS)
 signoff-lane: lane-final lane-views
 	$(SIGNOFF) run signoff/lane.toml --out build/signoff/lane -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-top: lane-final lane-views eco-sources r12-final
+signoff-top: lane-final lane-views r12-sources r12-final
 	$(SIGNOFF) run signoff/link_bank_r12.toml --out build/signoff/link_bank_r12 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-checks: lane-final lane-views eco-sources r12-final
+signoff-checks: lane-final lane-views r12-sources r12-final
 	$(MAKE) -k checks flat-timing clock-figures CHECK_LANE_STAGE=final CHECK_TOP_NETLIST=$(R12_BUILD)/final.v \
 	    FLAT_TOP_NETLIST=$(R12_BUILD)/final.v FLAT_TOP_SPEF='$(R12_BUILD)/final_%.spef' \
-	    RESET_RTL="$(ECO_RESET_RTL)" LATENCY_BENCH="$(ECO_LATENCY_BENCH)"
+	    RESET_RTL="$(R12_RESET_RTL)" LATENCY_BENCH="$(R12_LATENCY_BENCH)"
 
 signoff: signoff-lane signoff-top signoff-checks
 
