@@ -6,8 +6,10 @@ plan. Each finding below was worked through as a concrete case, and the plan now
 fix. A second review of the plan added cases SR-1 to SR-5, a review of the port timing change
 added PT-1 to PT-3, a review of the upstream fault injection of release 1.1 (interface
 specification, section Upstream fault injection, reviewed with only that section's requirement
-and the changed specification) added FI-1 to FI-7, and later changes to the architecture are
-listed as AC-1 onwards with the same treatment. Times are in ns, with clk_q
+and the changed specification) added FI-1 to FI-7, a review of the power and area recovery of
+release 1.2 (plan, section Power and area recovery, reviewed with only that section, its
+requirement and the specification's sections on clocks, modes and timing) added PR-1 to PR-10,
+and later changes to the architecture are listed as AC-1 onwards with the same treatment. Times are in ns, with clk_q
 rising at 0, 4 and 8. A finding stays open until the test or run in the last column passes.
 
 The bench runs named below passed in the top sign-off of the layout of commit f6d9ec4, on the
@@ -15,7 +17,8 @@ RTL and in gate-level simulation of the synthesized and routed netlists, and wit
 where sign-off runs two. Sign-off checks are those of the same run. The protocol and pipeline
 models passed with no error (protocol and pipeline models, section Results). The runs named in rows FI-1 to
 FI-7 are those of release 1.1, on the copy of the sources that the ECO patches make, and pass
-in its sign-off (run record ECO: upstream fault injection).
+in its sign-off (run record ECO: upstream fault injection). Rows PR-1 to PR-10 name runs of
+release 1.2 (run records Power and area recovery and Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +237,76 @@ in its sign-off (run record ECO: upstream fault injection).
        applies exactly from the next frame. The scheduler keeps clk_q copies of the refresh
        settings only.
      - bench run ``config`` (a configuration packet applies to later frames only)
+   * - PR-1
+     - On the plan's own expected counts the top keeps some 71,500 placed cells against the
+       goal of 64,000, and no figure was given for area or power.
+     - serious
+     - The plan gives expected totals against each goal. The cell and area goals stay on the
+       pending list after the attempts listed in the plan; the memories' clock gates carry the
+       power goal.
+     - release sign-off, goals (placed cells, cell area and power)
+   * - PR-2
+     - The electrical repair was put down to wire length alone, while the decoder's write data
+       take 8 or 9 buffers a bit on 150 to 350 um, where length needs 2 to 4, and the replay
+       ring's 3,269 cells were not traced.
+     - serious
+     - The plan traces the placement repair by driver and names fanout and load where they
+       count. Two placement attempts that change only the placer's repair are recorded; a
+       fix in the floorplan or the RTL is left open.
+     - plan, section Power and area recovery; pending goals
+   * - PR-3
+     - A 40 ps lead at SS is some 25 ps at FF, the common clock path of a write falls from
+       245 to 157 ps, and the worst write data path should then miss by about 3 ps, not the
+       29 ps that the plan gave.
+     - serious
+     - The lead is checked at FF on the routed layout with the write paths' clock arrivals,
+       and the remaining write data hold is counted after repair.
+     - own clock figures (memories against the top's registers at FF); added-cell report
+   * - PR-4
+     - The memories' lateness was given as 6 to 12 ps by one report and 29 ps on the worst path,
+       with ranges that do not contain the derate-free arrivals of that path.
+     - minor
+     - The plan states which layout and which arrivals (nominal or derated) each figure is.
+     - plan, section Power and area recovery
+   * - PR-5
+     - Skew within clk_fr counts the memories' clock pins. With the memories 40 ps ahead of
+       writers that are already early, the estimate at the clock step was 88 ps at SS, 2 ps
+       under the target, and no FF figure was given.
+     - serious
+     - The routed skew within clk_fr is reported at SS and FF with the memories counted, and
+       the lead is held where it fits the 90 ps target.
+     - own clock figures of the release run
+   * - PR-6
+     - Address and enable paths from clk_q registers into the memories are crossing pairs too;
+       with the memory 40 ps early and late clk_q registers the skew could reach 75 to 85 ps.
+     - moderate
+     - Crossings from and to the memories are counted with every register pair between the
+       clocks and reported at SS and FF.
+     - own clock figures (crossings clk_q to clk_fr and clk_fr to clk_q)
+   * - PR-7
+     - The earlier memory clock costs hold on the read data into the capture registers, and
+       shift mode times those paths too; no figure or count was given.
+     - moderate
+     - Hold is signed off in both modes at SS, TT and FF, and the shift-mode hold cells are
+       counted apart.
+     - sign-off slack (functional and shift); added-cell report, hold in shift mode
+   * - PR-8
+     - Some 9,000 fewer cells raise every share, so an SLVT share near 26% could break the 32%
+       limit.
+     - moderate
+     - The SLVT share is checked on the routed netlist. The delay cells are RVT and LVT; the
+       memories' gates and tree are SLVT, some 60 cells.
+     - own check of the SLVT share
+   * - PR-9
+     - The order of the clock gates in a chain was not given, a hop between gate areas can
+       need slew repair, and the chains that the scan check uses change.
+     - moderate
+     - Gate groups run north to south by their middle. The scan check flushes the chains of
+       the routed netlist, and the added-cell report counts the hold cells at the hops.
+     - own scan shift check; added-cell report
+   * - PR-10
+     - The delay cells were freed with no reason quoted for the rule that kept them out and no
+       delay that shows one cell covers a hold miss.
+     - minor
+     - The plan quotes the reason (fractional-drive cells crowd the pins) and the cells used.
+     - plan, section Power and area recovery

@@ -125,3 +125,15 @@ most 57,000); power and memory paths rest on the memories' typical-only views (e
 The clock trunks are described as built in the implementation plan, section Clock trees: the
 clock step places the root, the trunks that feed it with their repeaters and the gate copies,
 and the tree builder builds every level below them.
+
+Databases of the release
+------------------------
+
+The sha256 of release 1.0's final DEF, GDS and netlist are in ``release_1.0.sha256``, taken
+from the clean checkout of d3a6c04 (the sign-off build of release 1.1), whose release 1.0 top
+is built from the same frozen sources and settings; its GDS was merged there with
+``make link_bank-final``. A GDS carries the time it was written in its headers, so the list
+holds the hash of the GDS with those times set to zero (file sha256
+1a2e95eb9ca5218f21e05f8d3006f8976f2b2bad61f633933365df66db3cd205). ``make release-hashes``
+rebuilds the release with the current flow and compares; ``make release-hashes-bad`` shows the
+comparison failing on a list with one digit of the DEF's hash changed.

@@ -53,5 +53,50 @@ HOME on 4 threads: 10 passed, 0 failed in 522 s.
 
 Later commits change documents and records, and add four ``[[fault]]`` entries in the new
 logic, which a run of their own (``--only faults``, commit 2c52d63) shows caught. The
-hand-off views of release 1.1 (``make handoff``) were built and checked during the work on
-the ECO, but not again from this clean checkout.
+hand-off views of release 1.1 (``make handoff``) were first built during the work on the ECO
+from a 4-thread build, whose layout differs from the signed-off one.
+
+Hand-off views from the signed-off layout
+-----------------------------------------
+
+``make THREADS=8 handoff`` was run in the clean checkout of d3a6c04 above, on its 8-thread
+build, whose final DEF, GDS and netlist are the signed-off ones. Only the top's views were made;
+the lane's came from the same build. The view checks passed: Liberty of both levels at SS, TT
+and FF (lane 430 pins, top 1,063 signal pins, every arc set present) and the LEF ports against
+the netlists (LIBERTY VIEWS PASS and LEF PORTS PASS at both levels). The manifest states a clean
+work tree at d3a6c04. Its lines for the top, with the first 12 digits of each sha256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - sha256
+   * - link_bank/link_bank.gds
+     - 308,463,722
+     - 59e515bfce3a (the signed-off GDS)
+   * - link_bank/link_bank.v
+     - 10,057,356
+     - 3da9bb116b95 (the signed-off netlist)
+   * - link_bank/link_bank.lef
+     - 167,949
+     - 50de7c68157a
+   * - link_bank/link_bank_ss.lib, _tt.lib, _ff.lib
+     - 2,783,144, 2,778,281, 2,750,363
+     - c44333443bfa, da19e12bfdd7, 930beb3f1bce
+   * - link_bank/link_bank_ss.spef (TT and FF the same extraction)
+     - 215,627,655
+     - 042a8720d8c9
+   * - link_bank/link_bank_func.sdc, _shift.sdc
+     - 4,415, 1,926
+     - 5d34a4142046, 2ad7a7a72e8a
+
+Databases of the release
+------------------------
+
+The sha256 of release 1.1's final DEF, GDS and netlist from the clean build of d3a6c04 are in
+``release_1.1.sha256``. A GDS carries the time it was written in its library and structure
+headers, so the list holds the hash of the GDS with those times set to zero; the file's own
+sha256 is 59e515bfce3a7ff109b0aca6ed362b9dbba4608cf4bd12ad21bef75d49166332.
+``make release-hashes`` rebuilds releases 1.0 and 1.1 with the current flow and compares them
+with these lists (``flow/release_hashes.py``).
