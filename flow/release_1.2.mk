@@ -16,7 +16,7 @@ R12_HOLD_CELLS = HOLD_DELAY_CELLS="HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L"
 r12_paths = BUILD_DIR=$(R12_BUILD) REPORT_DIR=$(R12_BUILD)/reports
 r12_environment = $(top_environment) $(r12_paths) $(R12_SCAN)
 r12_cts_environment = $(top_cts_environment) $(r12_paths) $(R12_MEMORY_CLOCK) $(R12_HOLD_CELLS)
-r12_shift_environment = $(top_shift_environment) $(r12_paths) $(R12_HOLD_CELLS)
+r12_shift_environment = $(top_shift_environment) $(r12_paths) $(R12_HOLD_CELLS) SDC_FILE=$(R12_SHIFT_SDC)
 r12_route_environment = $(top_route_environment) $(r12_paths) $(R12_HOLD_CELLS)
 r12_eco_environment = $(top_eco_environment) $(r12_paths) $(R12_HOLD_CELLS)
 r12_finish_environment = $(top_finish_environment) $(r12_paths)
@@ -53,6 +53,16 @@ $(R12_BUILD)/synth.v: $(R12_BUILD)/synth.stamp
 r12-sources: $(R12_SOURCE)/applied
 r12-synth: $(R12_BUILD)/synth.v
 
+# Shift mode's port budgets count from the register nearest the mean arrival of scan_clk.
+# Flat timing counts the lanes' flops in that mean, which the layout sees only through their
+# views, and its reference came 30 ps later at FF, so the shift step holds the transmit words
+# 30 ps longer.
+R12_SHIFT_SDC = $(R12_BUILD)/shift.sdc
+$(R12_SHIFT_SDC): $(TOP_SHIFT_SDC) flow/release_1.2.mk
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo 'set_output_delay {*}$$shift_clock -min 30 [get_ports tx_data_*]' >> $@
+
 $(R12_BUILD)/floorplan.stamp: $(R12_BUILD)/synth.v $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) flow/link_bank/floorplan.tcl flow/common/units.tcl $(TOP_COMMON) FORCE
 	$(call content_stamp,$(r12_environment))
 $(R12_BUILD)/floorplan.odb: $(R12_BUILD)/floorplan.stamp
@@ -85,7 +95,7 @@ $(R12_BUILD)/cts.odb: $(R12_BUILD)/cts.stamp
 	@$(r12_cts_environment) $(call run_layout,flow/link_bank/clock.tcl,$(R12_BUILD)/cts.log)
 	@$(call check_layout_log,$(R12_BUILD)/cts.log)
 
-$(R12_BUILD)/shift_hold.stamp: $(R12_BUILD)/cts.odb $(TOP_SHIFT_SDC) flow/link_bank/shift_hold.tcl $(TOP_COMMON) FORCE
+$(R12_BUILD)/shift_hold.stamp: $(R12_BUILD)/cts.odb $(R12_SHIFT_SDC) flow/link_bank/shift_hold.tcl $(TOP_COMMON) FORCE
 	$(call content_stamp,$(r12_shift_environment))
 $(R12_BUILD)/shift_hold.odb: $(R12_BUILD)/shift_hold.stamp
 	@echo "release 1.2: shift-mode hold"

@@ -68,7 +68,7 @@ proc cell_kind {name master stage} {
         TAP_* - PHY_* { return taps }
         clkbuf_* { return "clock tree builder" }
         rx_clk_* - tx_clk_* { return "forwarded clocks" }
-        clk_ln_input* - scan_clk_input* - *_trunk_* - *_match* - *.u_cell_copy_* { return "clock, by script" }
+        clk_ln_input* - scan_clk_input* - *_trunk_* - *_match* - *.u_cell_copy_* - memory_clock_* { return "clock, by script" }
         hold* {
             return [expr {$stage eq "shift_hold" ? "hold, shift mode" : "hold, functional"}]
         }
