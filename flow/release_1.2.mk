@@ -62,7 +62,7 @@ R12_SHIFT_SDC = $(R12_BUILD)/shift.sdc
 $(R12_SHIFT_SDC): $(TOP_SHIFT_SDC) flow/release_1.2.mk
 	@mkdir -p $(@D)
 	@cp $< $@
-	@echo 'set_output_delay {*}$$shift_clock -min 60 [get_ports tx_data_*]' >> $@
+	@echo 'set_output_delay {*}$$shift_clock -min -60 [get_ports tx_data_*]' >> $@
 
 $(R12_BUILD)/floorplan.stamp: $(R12_BUILD)/synth.v $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) flow/link_bank/floorplan.tcl flow/common/units.tcl $(TOP_COMMON) FORCE
 	$(call content_stamp,$(r12_environment))
