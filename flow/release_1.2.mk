@@ -16,7 +16,7 @@ R12_HOLD_CELLS = HOLD_DELAY_CELLS="HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L"
 r12_paths = BUILD_DIR=$(R12_BUILD) REPORT_DIR=$(R12_BUILD)/reports
 r12_environment = $(top_environment) $(r12_paths) $(R12_SCAN)
 r12_cts_environment = $(top_cts_environment) $(r12_paths) $(R12_MEMORY_CLOCK) $(R12_HOLD_CELLS)
-r12_shift_environment = $(top_shift_environment) $(r12_paths) $(R12_HOLD_CELLS) SDC_FILE=$(R12_SHIFT_SDC)
+r12_shift_environment = $(top_shift_environment) $(r12_paths) $(R12_HOLD_CELLS) SDC_FILE=$(R12_SHIFT_SDC) SHIFT_HOLD_KEEP=1
 r12_route_environment = $(top_route_environment) $(r12_paths) $(R12_HOLD_CELLS)
 r12_eco_environment = $(top_eco_environment) $(r12_paths) $(R12_HOLD_CELLS)
 r12_finish_environment = $(top_finish_environment) $(r12_paths)
