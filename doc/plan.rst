@@ -280,8 +280,36 @@ after its group's registers (343 to 348 ps against 332 to 341 ps at FF). At SS t
 keep more than 115 ps, so the fast corner alone sets the need, and the count rests on the
 typical-only view and is an estimate. A further 2,897 hold buffers in the bank store lie on
 scan-in paths between its registers, which the flow times in functional mode with scan_en
-free. These two groups are the ground for a later power and area job; nothing in the layout
-was changed for this count.
+free. Release 1.2 fixes both at their causes (section Power and area recovery).
+
+Release 1.2's routed top holds 72,912 cells of its own against 48,866 at synthesis of its
+patched RTL (``excerpts/added_cells_release_1.2.txt``), and its layout adds 25,017 cells
+(2,150 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.0 and 1.1
+     - Release 1.2
+   * - hold buffers, functional mode
+     - 14,187
+     - 4,959 (the layout holds 5,870 delay cells)
+   * - hold buffers, shift mode
+     - 499
+     - 840
+   * - electrical repair and ties
+     - 13,890
+     - 15,410
+   * - setup repair
+     - 2,252
+     - 1,607
+   * - clock cells, forwarded clocks, ports, scan
+     - 2,000
+     - 2,201
+   * - total
+     - 32,828
+     - 25,017
 
 Sign-off counts the synthesized cells without buffers and ties against the planned figure of
 the limits and passes up to 1.5 times it. Its size check reports the lane as 13,292 cells
@@ -676,48 +704,49 @@ Power and area recovery
 Release 1.2 lays out the top of release 1.1 again, with the same function, lanes, outline and
 pins, and gives back cells that closure spent. Release 1.1's routed top holds 80,351 placed
 cells and 12,111.2 um2 of cells, and draws 174.4 mW on the workload (an estimate on the
-memories' typical-only views), of which 21.6 mW are the top's own cells. The groups below are
-those of section Sizes. Their paths were read on release 1.0's flow after the clock step's
-trees and before its repairs (FF for hold, SS for setup, with the constraints' derates), and
-the figures of the fixes come from the same step of the new flow.
+memories' typical-only views), of which 21.6 mW are the top's own cells and 24 mW the
+memories. The groups below are those of section Sizes. Their paths were read on release 1.0's
+flow after the clock step's trees and before its repairs (FF for hold, SS for setup, with the
+constraints' derates unless the figure says nominal). The fixes were judged at the clock step
+and then on routed layouts; the run record Power and area recovery gives the results.
 
 Hold on the memories' write data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 *Cause.* The worst path runs from ``u_bank_store.u_group_0.slot_data_0[84]`` to
-``u_data_0_0`` pin ``wd_in[84]``. The register's clock arrives at 348.5 ps, its data 54 ps
-later (clk-to-Q 38.6 ps and one OAI22), and the memory's clock at 416.0 ps. With 10 ps of
+``u_data_0_0`` pin ``wd_in[84]``. The register's clock arrives at 348.5 ps (derated), its data
+54 ps later (clk-to-Q 38.6 ps and one OAI22), and the memory's clock at 416.0 ps. With 10 ps of
 uncertainty, 30.6 ps of common path given back and the view's 50 ps of hold, the data are
 required at 445.4 ps, so the path misses by 42.6 ps and by 57.6 ps with the flow's 15 ps
-margin, which four BUFx2 cover. 1,992 of the 2,048 write data pins miss before repair. The
-tree builder balances the memories with the registers, but the writing registers sit on gated
-branches that come out early (the slot gates' registers at 332 to 349 ps) while the memories
-hang on leaves of the free tree at 374 to 386 ps without derates. The data path cannot be
-shorter, and the 50 ps of hold is the view's.
+margin, which four BUFx2 cover. 1,992 of the 2,048 write data pins miss before repair. The tree
+builder balances the memories with all registers, but their writers sit on gated branches that
+come out early: without derates the path's register is at 366.8 ps and the memory at
+396.2 ps, 29 ps later. On release 1.1's routed layout the memories' mean is 10 ps after the
+top's registers at FF (342.2 against 332.6 ps). The data path cannot be shorter, and the 50 ps
+of hold is the view's.
 
 *Fix.* The memories come off clk_fr while the trees are built. Afterwards they get a tree of
 their own from the clk_fr root multiplexer, built by the tree builder, whose root takes delay
 buffers until the memories' mean arrival at SS is 40 ps ahead of the mean of the registers
-that write them. Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
-flow's list of cells to avoid took out with the fractional-drive cells. That list keeps such
-cells away from crowded pins; a delay cell has one input and takes one place of several
+that write them. Hold repair may use the kit's delay cells HB1xp67 to HB4xp67. The flow's list
+of cells to avoid took them out with the fractional-drive cells, whose stated reason is that
+such cells crowd the pins; a delay cell has one input and takes the place of two to four
 buffers, so the rule was tighter than its reason.
 
 *Cost.* Write data and addresses lose the lead on setup: the worst write data path keeps
-1,051.6 ps at SS (from ``u_group_0.slot_valid[1]``). Reads gain it: ``rd_out`` to the capture
-registers keeps 1,602.9 ps. The memories' clock pins count in the skew within clk_fr, so they
-become its earliest sinks. At the clock step on release 1.0's placement the skew within clk_fr
-at SS rose from 68.8 to 88.0 ps (estimated wires, against 54.3 ps routed in release 1.1), so
-the lead is held at 40 ps, which leaves the routed figure under the 90 ps target. The common
-clock path of a write ends at the multiplexer, 157 ps from the pin at FF, so the derates
-take back about 10 ps of the lead. Crossings from the memories into clk_q registers (the tag
-reads) gain the lead as skew between the clocks, against 35.4 ps in release 1.1 and the 100 ps
-limit. In shift mode the memories' tree hangs on the same multiplexer, and the shift step
-repairs what shift hold needs. The memory tree adds some 40 cells and no congestion.
+1,051.6 ps at SS. Reads gain it: ``rd_out`` to the capture registers keeps 1,602.9 ps, and
+the read data's hold at the capture registers keeps the memory's clock-to-output of some
+150 ps at FF. The common clock path of a write now ends at the multiplexer, 157 ps from the
+pin at FF against 245 ps before, so the derates take back 9 ps of the lead. The memories'
+clock pins count in the skew within clk_fr and become its earliest sinks, and crossings from
+clk_q registers into the memories gain the lead as skew between the clocks. The lead is held
+where both stay under the 90 ps target at SS and FF on the routed layout; 40 ps at SS is some
+25 ps at FF. In shift mode the memory tree hangs on the same multiplexer, and the shift step
+repairs what shift hold needs. The memory tree adds some 40 cells.
 
-*Expected.* 1,607 write data pins still miss before repair at the clock step, by 29.0 ps at
-worst, against 1,992 by 42.6 ps; with one delay cell for most of them the group falls from
-7,996 cells to some 1,700.
+*Expected and found.* At the clock step on release 1.0's placement 1,607 write data pins
+still missed before repair, by 29 ps at worst, so most need one delay cell. Routed, the lead is
+37 ps at SS and 24 ps at FF, and 2,768 hold cells end on write data pins against 7,888.
 
 Hold on scan-in paths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -729,44 +758,85 @@ and 30.6 ps of common path, a miss of 14.4 ps and of 29.4 ps with the margin. 2,
 scan inputs miss before repair. The chains are stitched at the first placement in rows across
 each tree, so neighbours in a chain sit on the branches of different clock gates, whose
 arrivals differ by up to 70 ps at FF. The flow leaves scan_en free in functional mode, so these
-paths are repaired at the functional clocks; shift mode has the same trees, the same 10 ps of
-hold uncertainty and the same margin, so holding scan_en at 0 there would only move the
-buffers to the shift step.
+paths are repaired at the functional clocks; shift mode has the same trees below the
+multiplexers, the same 10 ps of hold uncertainty and the same margin, so holding scan_en at 0
+there would only move the buffers to the shift step.
 
 *Fix.* Within each tree a chain passes the flops of one clock gate before those of the next,
-each gate's flops in rows as before, so that a shift path leaves a gate's branch only once.
-Delay cells serve the paths that still miss.
+the gates' groups north to south by their middle and each group in rows as before, so that a
+shift path leaves a gate's branch only at a group's end. Delay cells serve the paths that still
+miss.
 
-*Cost.* The chains keep their lengths and lockup latches. Their wires grow, since a chain
-crosses a unit's area once for each gate, on M2 and M3 where the congestion map has room.
-Setup in shift mode has 10 ns.
+*Cost.* The chains keep their lengths and lockup latches. A chain crosses a unit's area once
+for each gate, on M2 and M3; the routed layouts had no overflow and no router violation. Setup
+in shift mode has 10 ns. The scan shift check flushes the new chains on the routed netlist.
 
-*Expected.* Some 300 cells, at the points where a chain passes from one gate to the next.
+*Expected and found.* A few hundred cells at the groups' ends; routed, 747 hold cells end on
+scan inputs against 3,388.
+
+Memory clock energy
+~~~~~~~~~~~~~~~~~~~
+
+*Cause.* The memories' view charges 1.3355 pJ at the clock pin on every edge, enabled or not,
+some 1.34 mW a memory on every clk_fr cycle, 21.4 mW for the 16 memories on the workload of
+release 1.1. On that workload a data memory is enabled in 21.5% of its cycles, a ring memory in
+47.9% and a tag memory in about 41%.
+
+*Fix.* Each SRAM wrapper gates its macro's clock with the chip enable, through the wrapper of
+the kit's clock gate (RTL patch ``release_1.2/01_memory_clock_gates.patch``). The macro then
+sees an edge exactly where it sampled ce_in high before, so reads and writes are unchanged; in
+an idle cycle rd_out keeps its value where the model made it unknown, and nothing reads it
+then. The gate stands beside the memory's clock pin and is sized to ICGx5 SLVT: the RTL's
+ICGx1 took 192 ps and a 389 ps edge at SS into the 26 fF clock pin.
+
+*Cost.* The enable meets the gate's setup and hold as it meets the memory's own; 16 gates.
+
+*Expected.* Some 14 mW less on the workload, as the view gives it (an estimate).
 
 Electrical repair at placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 *Cause.* Timing-driven global placement keeps the buffers of its own repair: 11,900 cells,
-1,102 um2 (+14%), of which 10,466 are BUFx3. Traced back to their drivers, they lie on long
-nets: the lanes' outputs to the frame receiver (264 to 332 a lane), the port nets (958), the
-decoder's write data to the four groups (8 or 9 a bit, some 4,300), the response builder's
-placement selects (15 to 21 each) and four select gates of the bank store (61 to 85 each).
-The nets run 150 to 350 um and break the 320 ps slew limit without repeaters.
+1,102 um2 (+14%), of which 10,466 are BUFx3; repair after placement added 1,431 more, 13,359
+at placement of the 13,890 in the group. Traced back to their drivers, they lie on long nets
+with several loads: the lanes' outputs to the frame receiver (264 to 332 a lane), the port nets
+(958), the decoder's write data to the four groups (8 or 9 a bit, some 4,300, where the length
+alone needs 2 to 4, so the loads in four groups count), the response builder's placement
+selects (15 to 21 each) and four select gates of the bank store (61 to 85 each). The replay
+ring's 3,269 were not traced one by one. The placer's repair serves timing as well as the
+320 ps slew limit.
 
-*Fix.* None in this release. With the placer's repair turned off (attempt 1 below), placement
-added 9,318 cells instead of 13,331, but the clock step's setup repair then added 5,671
-buffers instead of 2,112 and its design repair 1,928 instead of 465, 1,000 cells more in all.
-The buffers follow from the floorplan's distances.
+*Fix.* None in this release. Attempts 1 and 2 below changed only the placer's repair and gave
+nothing back. A copy of the write data register for each group, and a floorplan that brings
+the decoder nearer the groups, are left for a later release.
 
-*Expected.* Unchanged, some 13,900.
+*Expected and found.* Unchanged in cause; routed, 15,410 cells, 1,288 um2.
 
-Setup repair, ports and power
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Expected totals against the goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Setup repair (2,252 cells, 1,300 of them in the transmit retiming strip) and the port buffers
-(885) stay as they are. Power of the top's own cells falls with the hold buffers, which switch
-with the write data and with the shift data only in test. The clock power grows by the
-memory tree's few buffers.
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Release 1.1
+     - Expected
+     - Found
+   * - placed cells, at most 64,000
+     - 80,351
+     - some 71,500
+     - 72,912 (not met)
+   * - cell area, at most 11,000 um2
+     - 12,111.2
+     - some 11,400
+     - 11,426.9 (not met)
+   * - power on the workload, at most 172.5 mW
+     - 174.4 (estimate)
+     - some 160 (estimate)
+     - run record Release 1.2
+
+The cell and area goals stay open after the attempts below, with the electrical repair as the
+limit.
 
 Attempts
 ~~~~~~~~
@@ -776,17 +846,20 @@ Attempts
 
    * - Attempt
      - Change
-     - Outcome at the clock step
+     - Outcome
    * - 1
      - placer's repair kept out (global_placement -keep_resize_below_overflow 0)
-     - 1,000 cells more: the repair moves to setup repair after the tree
+     - 1,000 cells more at the clock step: the repair moves to setup repair after the tree
    * - 2
-     - tree skew bound 15 ps instead of 40
-     - clk_fr skew 97.3 ps instead of 68.2 by the builder's own measure, deeper tree, more
-       hold ends (2,014 write data pins)
+     - placer's repair kept only from its later pass (-keep_resize_below_overflow 0.25)
+     - no gain: its area still grew 14.3%
    * - 3
-     - memory tree with 40 ps lead, delay cells for hold
-     - hold buffers 4,924 instead of 10,913
+     - tree skew bound 15 ps instead of 40
+     - clk_fr skew 97.3 ps instead of 68.2 by the builder's own measure, a deeper tree and more
+       write data pins missing hold
    * - 4
-     - as 3, chains by clock gate
-     - see the run record
+     - memory tree with a 40 ps lead, delay cells for hold
+     - hold cells at the clock step 4,924 instead of 10,913
+   * - 5
+     - as 4, with chains by clock gate and the memories' clock gates
+     - the release layout: 72,912 placed cells, 11,426.9 um2
