@@ -30,8 +30,8 @@ help:
 	@echo "make release-hashes releases 1.0 and 1.1 rebuilt, against the hashes of their signed-off databases"
 	@echo "make handoff        views of both levels from their final databases, checked, with a manifest"
 
-bench: eco-sources
-	$(SIGNOFF) run signoff/link_bank_eco.toml --only lock,design,bench --out build/signoff/link_bank_eco.bench
+bench: r12-sources
+	$(SIGNOFF) run signoff/link_bank_r12.toml --only lock,design,bench --out build/signoff/link_bank_r12.bench
 
 early: lane-place
 	$(SIGNOFF) run signoff/lane.toml --early build/lane/place.def --out build/signoff/lane.early
