@@ -14,7 +14,9 @@ R12_SCAN = SCAN_GATE_GROUPS=1
 R12_HOLD_CELLS = HOLD_DELAY_CELLS="HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L"
 
 r12_paths = BUILD_DIR=$(R12_BUILD) REPORT_DIR=$(R12_BUILD)/reports
-r12_environment = $(top_environment) $(r12_paths) $(R12_SCAN)
+# The pins of release 1.1, from its signed-off DEF (flow/link_bank/pin_file.py).
+R12_PINS = flow/link_bank/pins_release_1.1.tcl
+r12_environment = $(top_environment) $(r12_paths) $(R12_SCAN) PIN_FILE=$(R12_PINS)
 r12_cts_environment = $(top_cts_environment) $(r12_paths) $(R12_MEMORY_CLOCK) $(R12_HOLD_CELLS)
 r12_shift_environment = $(top_shift_environment) $(r12_paths) $(R12_HOLD_CELLS) SDC_FILE=$(R12_SHIFT_SDC) SHIFT_HOLD_KEEP=1
 r12_route_environment = $(top_route_environment) $(r12_paths) $(R12_HOLD_CELLS)
@@ -65,7 +67,7 @@ $(R12_SHIFT_SDC): $(TOP_SHIFT_SDC) flow/release_1.2.mk
 	@cp $< $@
 	@echo 'set_output_delay {*}$$shift_clock -min -80 [get_ports tx_data_*]' >> $@
 
-$(R12_BUILD)/floorplan.stamp: $(R12_BUILD)/synth.v $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) flow/link_bank/floorplan.tcl flow/common/units.tcl $(TOP_COMMON) FORCE
+$(R12_BUILD)/floorplan.stamp: $(R12_BUILD)/synth.v $(R12_PINS) $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) flow/link_bank/floorplan.tcl flow/common/units.tcl $(TOP_COMMON) FORCE
 	$(call content_stamp,$(r12_environment))
 $(R12_BUILD)/floorplan.odb: $(R12_BUILD)/floorplan.stamp
 	@echo "release 1.2: floorplan"

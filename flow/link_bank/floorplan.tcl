@@ -354,6 +354,12 @@ foreach port [concat [all_inputs] [all_outputs]] {
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -corner_avoidance $margin
 
+# A later release takes the pins of the one it replaces in the chip, since the pin placer
+# moves them with the netlist.
+if {[info exists ::env(PIN_FILE)]} {
+    source $::env(PIN_FILE)
+}
+
 # taps
 # Rows stop one row and four sites short of the blocks, so that no rail lies on a block's
 # edge; the port strip is only 3 um wide. The keep-outs above hold cells off the macros.
