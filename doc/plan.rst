@@ -282,9 +282,9 @@ typical-only view and is an estimate. A further 2,897 hold buffers in the bank s
 scan-in paths between its registers, which the flow times in functional mode with scan_en
 free. Release 1.2 fixes both at their causes (section Power and area recovery).
 
-Release 1.2's routed top holds 72,912 cells of its own against 48,866 at synthesis of its
-patched RTL (``excerpts/added_cells_release_1.2.txt``), and its layout adds 25,017 cells
-(2,150 um2).
+Release 1.2's routed top holds 72,966 cells of its own against 48,866 at synthesis of its
+patched RTL (``excerpts/added_cells_release_1.2.txt``), and its layout adds 24,919 cells
+(2,275 um2).
 
 .. list-table::
    :header-rows: 1
@@ -294,22 +294,22 @@ patched RTL (``excerpts/added_cells_release_1.2.txt``), and its layout adds 25,0
      - Release 1.2
    * - hold buffers, functional mode
      - 14,187
-     - 4,959 (the layout holds 5,870 delay cells)
+     - 4,187 (the layout holds 5,600 delay cells)
    * - hold buffers, shift mode
      - 499
-     - 840
+     - 1,404
    * - electrical repair and ties
      - 13,890
-     - 15,410
+     - 15,891
    * - setup repair
      - 2,252
-     - 1,607
+     - 1,160
    * - clock cells, forwarded clocks, ports, scan
      - 2,000
-     - 2,201
+     - 2,277
    * - total
      - 32,828
-     - 25,017
+     - 24,919
 
 Sign-off counts the synthesized cells without buffers and ties against the planned figure of
 the limits and passes up to 1.5 times it. Its size check reports the lane as 13,292 cells
@@ -746,7 +746,8 @@ repairs what shift hold needs. The memory tree adds some 40 cells.
 
 *Expected and found.* At the clock step on release 1.0's placement 1,607 write data pins
 still missed before repair, by 29 ps at worst, so most need one delay cell. Routed, the lead is
-37 ps at SS and 24 ps at FF, and 2,768 hold cells end on write data pins against 7,888.
+37 ps at SS and 24 ps at FF on the first routed layout, and 2,191 hold cells end on write data
+pins against 7,888.
 
 Hold on scan-in paths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -771,7 +772,7 @@ miss.
 for each gate, on M2 and M3; the routed layouts had no overflow and no router violation. Setup
 in shift mode has 10 ns. The scan shift check flushes the new chains on the routed netlist.
 
-*Expected and found.* A few hundred cells at the groups' ends; routed, 747 hold cells end on
+*Expected and found.* A few hundred cells at the groups' ends; routed, 667 hold cells end on
 scan inputs against 3,388.
 
 Memory clock energy
@@ -810,7 +811,7 @@ ring's 3,269 were not traced one by one. The placer's repair serves timing as we
 nothing back. A copy of the write data register for each group, and a floorplan that brings
 the decoder nearer the groups, are left for a later release.
 
-*Expected and found.* Unchanged in cause; routed, 15,410 cells, 1,288 um2.
+*Expected and found.* Unchanged in cause; routed, 15,891 cells, 1,463 um2.
 
 Expected totals against the goals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -825,11 +826,11 @@ Expected totals against the goals
    * - placed cells, at most 64,000
      - 80,351
      - some 71,500
-     - 72,912 (not met)
+     - 72,966 (not met)
    * - cell area, at most 11,000 um2
      - 12,111.2
      - some 11,400
-     - 11,426.9 (not met)
+     - 11,563.2 (not met)
    * - power on the workload, at most 172.5 mW
      - 174.4 (estimate)
      - some 160 (estimate)
@@ -862,4 +863,4 @@ Attempts
      - hold cells at the clock step 4,924 instead of 10,913
    * - 5
      - as 4, with chains by clock gate and the memories' clock gates
-     - the release layout: 72,912 placed cells, 11,426.9 um2
+     - the release layout: 72,966 placed cells, 11,563.2 um2
