@@ -18,7 +18,11 @@ r12_paths = BUILD_DIR=$(R12_BUILD) REPORT_DIR=$(R12_BUILD)/reports
 R12_PINS = flow/link_bank/pins_release_1.1.tcl
 r12_environment = $(top_environment) $(r12_paths) $(R12_SCAN) PIN_FILE=$(R12_PINS)
 r12_cts_environment = $(top_cts_environment) $(r12_paths) $(R12_MEMORY_CLOCK) $(R12_HOLD_CELLS)
-r12_shift_environment = $(top_shift_environment) $(r12_paths) $(R12_HOLD_CELLS) SDC_FILE=$(R12_SHIFT_SDC) SHIFT_HOLD_KEEP=1
+# The shift step repairs with buffers alone. On the transmit words its cells must fit the
+# functional setup window to tx_clk as well, and a delay cell is some three times slower at SS
+# than at FF, a buffer 1.6 times: three delay cells that held a word in shift mode took 334 ps
+# at SS and left it 39.7 ps short of its functional budget.
+r12_shift_environment = $(top_shift_environment) $(r12_paths) SDC_FILE=$(R12_SHIFT_SDC) SHIFT_HOLD_KEEP=1
 r12_route_environment = $(top_route_environment) $(r12_paths) $(R12_HOLD_CELLS)
 r12_eco_environment = $(top_eco_environment) $(r12_paths) $(R12_HOLD_CELLS)
 r12_finish_environment = $(top_finish_environment) $(r12_paths)
