@@ -715,6 +715,10 @@ patterns or fault coverage have been produced.
 Power
 -----
 
+Release 1.2 draws about 159 mW on the same workload (an estimate): its memories' clocks run only
+in the cycles that access them, which takes the memories from 23.7 to 9.4 mW, and the top's own
+cells draw 20.9 mW (section Release 1.2). The table below is release 1.1's.
+
 The top sign-off computed power on the bench's workload run (10,963.5 ns of traffic in
 functional mode, clk_ln at 1 ns, corner TT, without glitch power). Each lane counts with the
 7.831 mW of its own sign-off run, and the memories with what their typical-only views and the
@@ -833,6 +837,40 @@ group changes no read's issue or placement at the pins.
 The figures of release 1.1 come from the sign-off of its configuration recorded at commit
 d3a6c04 and from the own checks on the same layout. Scan patterns for the new registers must
 follow the longer chain 2.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function laid out again, a drop-in replacement: the outline, the
+ports, every pin's layer and place and the pin order are release 1.1's (the pins are taken from
+its signed-off DEF), and the lane and its views are release 1.0's. Each SRAM wrapper gates its
+memory's clock with the memory's chip enable, so a memory sees a clock edge only in the cycles
+that access it; what a memory stores and returns is unchanged, and in an idle cycle its read
+data keep their last value. The memories' clock runs on a tree of its own, 37 ps ahead of the
+registers that write them at SS and 24 ps at FF, so that the memories' clock pins are the
+earliest sinks of clk_fr. Scan chains keep their ports, count and lockup latches, but their
+order inside the top changed: a chain now passes the flops of one clock gate before the next,
+so scan patterns must be generated from release 1.2's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - placed cells, cell area
+     - 72,966, 11,563 um2
+     - 80,351, 12,111 um2
+   * - power on the workload (estimate)
+     - about 159 mW (memories 9.4 mW)
+     - 174.4 mW (memories 23.7 mW)
+   * - clock insertion at SS, clk_ln, clk_fr, clk_q
+     - 543.2, 551.5, 567.3 ps
+     - 519.2, 519.9, 537.2 ps
+   * - skew within a clock, between clocks at SS
+     - 69.7 ps, 60.7 ps
+     - 54.3 ps, 41.2 ps
 
 Hand-off views
 --------------

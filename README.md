@@ -13,73 +13,80 @@ placed eight times, and the `link_bank` top with its 16 SRAM macros.
 
 ## Status
 
-**Release 1.1** adds upstream fault injection: configuration register 8'h12 spoils one chosen
-upstream group on its first transmission (bit 7 of its sequence number inverted), so that a
-host's replay handling can be tested; the replay ring then delivers the group intact
-(interface specification, section Upstream fault injection). It is a functional ECO on
-release 1.0. The frozen sources still build release 1.0; the RTL and test changes are the
-patches in `eco/`, which `make` applies to a copy, and `eco/fault_injection.tcl` edits release
-1.0's routed top: 46 cells added, none moved, removed or resized (`runs/eco_fault_injection.rst`).
-The lane and its views are those of release 1.0.
+**Release 1.2** lays out release 1.1's function again and gives back cells that closure spent
+(implementation plan, section Power and area recovery; run record `runs/power_area_recovery.rst`).
+The memories get a clock tree of their own, led 40 ps ahead of the registers that write them;
+hold repair may use the kit's delay cells; scan chains pass the flops of one clock gate before
+the next; and each SRAM wrapper gates its macro's clock with the chip enable, since the
+memories' view charges the clock pin's energy on every edge (RTL patch `release_1.2/`). The
+lane, outline, ports, pins and pin order are release 1.1's, so the top is a drop-in
+replacement. Hold cells fell from 14,686 to 5,591 and the added cells from 32,828 to 24,919.
+The goals on placed cells (64,000) and cell area (11,000 um2) are not met: 72,966 cells and
+11,563.2 um2, held by the electrical repair of long nets, which the attempts of the plan did not
+reduce; both are pending rows.
 
-**Release 1.1 is signed off** (commit d3a6c04): from a fresh clone, `make signoff` under the release bars gives SIGNOFF PASS at the lane (27 checks) and at the ECO's top (32 checks, frozen check passing), and every own check passes on the ECO's database (`runs/release_1.1.rst`). A picture of the ECO's cells is `runs/link_bank_eco.png`.
+**Release 1.2 is not yet signed off.** From a fresh clone of commit cfd1b55, `make signoff`
+under the release bars gave SIGNOFF PASS at the lane (27 checks), and the top's checks so far
+pass (frozen check with ports, pins, pin order and outline of release 1.1, rtl, equivalence,
+gate-level simulation, grid), but flat timing in functional mode found the transmit words
+39.7 ps short of their budget at SS: the shift step's delay cells on them, which hold them in
+shift mode, are three times slower at SS. Commit 1ee07f3 repairs shift hold with buffers
+alone; its layout and sign-off are the next run (`runs/release_1.2.rst`).
 
-**Release 1.0** (commit af521f1) stays signed off as recorded in `runs/release_1.0.rst`: SIGNOFF
-PASS at both levels under the release bars (lane 27 checks, top 31) with every own check
-passing. `make signoff-1.0` repeats its sign-off.
+**Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
+ECO on release 1.0's routed top (`runs/eco_fault_injection.rst`) and stays signed off as
+recorded in `runs/release_1.1.rst`: SIGNOFF PASS at the lane (27 checks) and at the ECO's top
+(32 checks) under the release bars, every own check passing. `make signoff-1.1` repeats it.
 
-Open: the top's own cells exceed the specification's ceiling as the plan counts them (below);
-power and memory timing rest on typical-only SRAM views. The clock structure is described as
-built in the implementation plan, section Clock trees: the clock step places the root, the
-trunks that feed it with their repeaters and the gate copies, and the tree builder builds every
-level below them.
+**Release 1.0** (commit af521f1) stays signed off as recorded in `runs/release_1.0.rst`.
+`make signoff-1.0` repeats its sign-off. `make release-hashes` rebuilds the databases of
+releases 1.0 and 1.1 with the current flow and compares them with the hashes of the signed-off
+ones (`runs/release_1.0.sha256`, `runs/release_1.1.sha256`; a GDS with its header times zeroed).
+
+Open: the cell and area goals of release 1.2; the top's own cells exceed the specification's
+planned 38,000 (the size check passes); power and memory timing rest on typical-only SRAM views
+(estimates).
 
 RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded clocks (commit
-58eeeec, for the design review's SR-5); release 1.1 changes it only through `eco/`. The layout
-picture is the floorplan as built; `runs/link_bank_clock.png` shows the top's clock trees.
+58eeeec); release 1.1 changes it only through `eco/`, release 1.2 through `release_1.2/` on top.
 
-Figures of release 1.1 come from the sign-off of `signoff/link_bank_eco.toml` recorded at commit
-d3a6c04 and from the own checks on the ECO's database at commit 3deecc9, whose layout is the
-same; the release run is named where it gives the figure.
+Figures of release 1.2 come from the layout of commit cfd1b55 (clean checkout) unless a row
+names another; power comes from the sign-off power check on the layout of commit 98bb58b, whose
+cells differ by 0.1%. Release 1.1's figures are those of its sign-off at d3a6c04.
 
-| Target | Limit | Release 1.1 | Release 1.0 (af521f1) | Run |
+| Target | Limit | Release 1.2 | Release 1.1 (d3a6c04) | Run |
 |---|---|---|---|---|
-| Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 (RTL and routed netlists, deskew range ends included) | 35,000 ps, 0 | bench `test=latency`, `make netlist-latency` |
+| Placed cells of the top | at most 64,000 (goal) | 72,966, not met (pending) | 80,351 | `make r12-added-cells`, sign-off `goals` |
+| Cell area of the top | at most 11,000 um2 (goal) | 11,563.2 um2, not met (pending) | 12,111.2 um2 | sign-off `placement` |
+| Power on the workload | at most 172.5 mW (goal) | about 159 mW (estimate: own cells 20.9 mW, memories 9.4 mW) | 174.4 mW (estimate) | sign-off `power` |
+| Hold cells added, functional and shift | none | 4,187 and 1,404 | 14,187 and 499 | `make r12-added-cells` |
+| Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
-| Coverage, lines and branches | 90% | 99.5%, 99.2% (with the injection tests, commit d3a6c04) | 99.5%, 99.2% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Lane: sign-off | SIGNOFF PASS | release 1.0's lane, SIGNOFF PASS under the release bars, 27 checks (d3a6c04) | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 32 checks (clean checkout of d3a6c04) | SIGNOFF PASS, 31 checks | top sign-off |
-| ECO: cells added, moved | at most 46, 0 | 46, 0 (none removed or resized) | - | sign-off `frozen`, `goals` |
-| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +96.6 ps, +11.3 ps | +96.6 ps, +10.2 ps | top sign-off `slack` |
-| Top: cells of its own | 38,000 ceiling, 19,000 estimate | 48,834 at synthesis of the patched RTL; size check 48,757 of 57,000 | 48,391; size check 48,317 of 57,000 | sign-off `size` |
-| Top: die area | 157,000 to 157,700 um2 | 157,697 um2 | 157,697 um2 | sign-off `goals` |
-| Top: static IR drop | 2% | 0.90% (VDD), 0.69% (VSS) | 0.90% (VDD) | top sign-off `ir` |
-| Top: DRC, LVS | clean | clean | clean | top sign-off |
-| Top: power, workload | none | 174.4 mW (estimate) | 174.4 mW (estimate) | top sign-off `power` |
-| clk_ln, clk_fr, clk_q insertion at SS, lane flops included | 570, 680 ps (specification 600, 715 ps) | 519.2, 519.9, 537.2 ps | 519.2, 519.8, 537.1 ps | `make clock-figures` |
-| Skew within a clock, between clocks | 90 ps (specification 100 ps) | 54.3 ps, 41.2 ps | 54.3 ps, 41.0 ps | `make clock-figures` |
-| Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +11 ps | setup +71 ps, hold +15 ps | `make flat-timing` |
-| Scan shift, routed netlists | every chain | 8 top chains (chain 2 5,657 flops, the others 5,648) and the lane's 3,626 | 8 of 5,648 | `make scan-shift` |
-| Four-state reset, SLVT share | no unknown output, 32% | pass, 1.3% of the top's own cells | pass, 1.3% | `make reset-x slvt-share` |
-| CI | passes, about 20 minutes | 10 passed, 0 failed, 522 s (4 threads, commit d3a6c04) | 9 passed, 575 s | `make ci` |
+| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (cfd1b55) | SIGNOFF PASS, 27 checks | lane sign-off |
+| Top: sign-off | SIGNOFF PASS | open (see above) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
+| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (cfd1b55) | - | sign-off `frozen` |
+| Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 543.2, 551.5, 567.3 ps (98bb58b) | 519.2, 519.9, 537.2 ps | `make clock-figures` |
+| Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 69.7 ps, 60.7 ps (98bb58b) | 54.3 ps, 41.2 ps | `make clock-figures` |
+| Flat timing, both modes, SS and FF | 0 ps | functional SS -39.7 ps on the transmit words (cfd1b55); passes on 98bb58b's layout with setup +71, hold +4 ps | setup +71 ps, hold +11 ps | `make flat-timing` |
+| Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 1.6% of the top's own cells | pass, pass, 1.3% | own checks |
+| Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (clean checkout of 98bb58b) | - | `make release-hashes` |
+| CI | passes, about 20 minutes | 10 passed, 0 failed, 599 s (4 threads, 98bb58b) | 10 passed, 522 s | `make ci` |
 
-Figures marked as estimates rest on the memories' typical-only timing views. The sign-off's
-clock_skew_ns (0.440) and clock_latency_ns (0.543) are shift-mode figures over every clock pin,
-from the divider flop to the latest lockup latch, between which no path runs; the integration
-manual, section Clocks in shift mode, explains them.
+Figures marked as estimates rest on the memories' typical-only timing and power views.
 
 ## Building
 
     make bench                 lock, design and bench checks of the current top, on the patched copy
+    make r12-final             release 1.2: its top to GDS (r12-added-cells counts what the layout added)
     make eco-final             release 1.1: the ECO on release 1.0's routed top, to GDS
     make lane-place            lane through placement
     make link_bank-place       top through placement
-    make THREADS=8 link_bank-final   both levels to GDS, ECO included (about 25 minutes on 8 threads)
-    make signoff               release 1.1: both levels to GDS with the ECO, the sign-off command on each, and the own checks
-    make signoff-1.0           the same for release 1.0
+    make THREADS=8 link_bank-final   release 1.0's top to GDS
+    make signoff               release 1.2: both levels to GDS, the sign-off command on each, and the own checks
+    make signoff-1.1           the same for release 1.1 (signoff-1.0 for release 1.0)
+    make release-hashes        releases 1.0 and 1.1 rebuilt and compared with their signed-off databases
     make checks-bad            the own checks on their faulty inputs
-    make THREADS=8 handoff     views of release 1.1 for integration, checked, with a manifest
+    make THREADS=8 handoff     views of release 1.2 for integration, checked, with a manifest
     make link_bank-transmit-floor   the transmit words against the clk_ln pin on the shortest clock
     make model                 protocol and pipeline models (outside CI)
     make ci                    what CI runs (`bash .ci/run`)
@@ -104,8 +111,9 @@ shift-mode stretch at its start, held low.
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | floorplan, scan, power grid, placement, clock tree and forwarded clocks, hold, routing, ECO, pictures and hand-off scripts of each level |
 | `checks/` | the project's own checks: scan shift, four-state reset, SLVT share, latency on netlists, flat timing, clock figures, hand-off views |
-| `eco/` | release 1.1: the RTL and test patches on release 1.0, the ECO script and its make rules |
-| `signoff/` | sign-off configurations (release 1.1's top: `link_bank_eco.toml`), the locked limits and the pending list |
+| `eco/` | release 1.1: the RTL and test patches on release 1.0, the ECO script and its make rules; later test patches |
+| `release_1.2/` | release 1.2: the RTL patch on release 1.1's copy (memory clock gates) |
+| `signoff/` | sign-off configurations (release 1.2's top: `link_bank_r12.toml`, release 1.1's: `link_bank_eco.toml`) and the locked limits; the pending list is `tb/pending` |
 | `doc/` | interface specification, implementation plan, integration manual, design review, protocol models |
 | `runs/` | run table, run records, report excerpts and pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
