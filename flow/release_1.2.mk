@@ -64,12 +64,12 @@ r12-synth: $(R12_BUILD)/synth.v
 # views. Its reference (u_scheduler.u_staging_1.entry_word[104] at 377.0 ps) came 55 ps after
 # the layout's at FF, and 139 transmit words were 12.5 ps short. Routing and functional repair
 # then took up to 20 ps more off words that the shift step had left alone, so it holds the
-# transmit words 80 ps longer.
+# transmit words 70 ps longer; at 80 ps one word came 0.4 ps short of its functional budget.
 R12_SHIFT_SDC = $(R12_BUILD)/shift.sdc
 $(R12_SHIFT_SDC): $(TOP_SHIFT_SDC) flow/release_1.2.mk
 	@mkdir -p $(@D)
 	@cp $< $@
-	@echo 'set_output_delay {*}$$shift_clock -min -80 [get_ports tx_data_*]' >> $@
+	@echo 'set_output_delay {*}$$shift_clock -min -70 [get_ports tx_data_*]' >> $@
 
 $(R12_BUILD)/floorplan.stamp: $(R12_BUILD)/synth.v $(R12_PINS) $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) flow/link_bank/floorplan.tcl flow/common/units.tcl $(TOP_COMMON) FORCE
 	$(call content_stamp,$(r12_environment))
