@@ -207,6 +207,16 @@ What failed on the way
        over the lanes' flops too, 55 ps after the layout's; the shift step now holds the words
        60 ps longer (a positive minimum output delay first eased them instead), and keeps its
        hold cells, which functional repair had resized
+   * - the shift step's hold cells on the transmit words as delay cells
+     - on the layout of commit cfd1b55 three delay cells held a word in shift mode and took
+       334 ps at SS, 39.7 ps over its functional budget to tx_clk_2 in flat timing (205 words
+       short); a delay cell is some three times slower at SS than at FF, a buffer 1.6 times.
+       The shift step now repairs with buffers alone; with 80 ps one word was 0.4 ps short, so
+       the words are held 70 ps longer (flat timing then +5 ps setup at SS, +13 ps shift hold
+       at FF)
+   * - the pin placer on the new netlist
+     - moved 275 pins and changed the order of 303 (frozen check); the floorplan now puts every
+       pin where release 1.1's signed-off DEF has it
    * - sign-off with ``--release --record`` together
      - refused (the record must be written in a run of its own); a recording run with the
        checks that give the main figures came first

@@ -25,13 +25,13 @@ The goals on placed cells (64,000) and cell area (11,000 um2) are not met: 72,96
 11,563.2 um2, held by the electrical repair of long nets, which the attempts of the plan did not
 reduce; both are pending rows.
 
-**Release 1.2 is not yet signed off.** From a fresh clone of commit cfd1b55, `make signoff`
-under the release bars gave SIGNOFF PASS at the lane (27 checks), and the top's checks so far
-pass (frozen check with ports, pins, pin order and outline of release 1.1, rtl, equivalence,
-gate-level simulation, grid), but flat timing in functional mode found the transmit words
-39.7 ps short of their budget at SS: the shift step's delay cells on them, which hold them in
-shift mode, are three times slower at SS. Commit 1ee07f3 repairs shift hold with buffers
-alone; its layout and sign-off are the next run (`runs/release_1.2.rst`).
+**Release 1.2 is not yet signed off.** A fresh clone of commit cfd1b55 gave SIGNOFF PASS at
+the lane under the release bars (27 checks), and the top's checks passed as far as they ran,
+frozen check included, until flat timing found the transmit words 39.7 ps short of their
+budget at SS, because the shift step's delay cells on them are three times slower at SS
+(`runs/excerpts/release_run_cfd1b55.txt`). Commit c493b8a repairs shift hold with buffers
+alone and holds the words 70 ps longer; on its layout flat timing passes (setup +5 ps at SS,
+shift hold +13 ps at FF). Its release run is recorded in `runs/release_1.2.rst`.
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
 ECO on release 1.0's routed top (`runs/eco_fault_injection.rst`) and stays signed off as
@@ -67,7 +67,7 @@ cells differ by 0.1%. Release 1.1's figures are those of its sign-off at d3a6c04
 | Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (cfd1b55) | - | sign-off `frozen` |
 | Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 543.2, 551.5, 567.3 ps (98bb58b) | 519.2, 519.9, 537.2 ps | `make clock-figures` |
 | Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 69.7 ps, 60.7 ps (98bb58b) | 54.3 ps, 41.2 ps | `make clock-figures` |
-| Flat timing, both modes, SS and FF | 0 ps | functional SS -39.7 ps on the transmit words (cfd1b55); passes on 98bb58b's layout with setup +71, hold +4 ps | setup +71 ps, hold +11 ps | `make flat-timing` |
+| Flat timing, both modes, SS and FF | 0 ps | setup +5 ps (SS), shift hold +13 ps (FF) on c493b8a's layout; -39.7 ps on cfd1b55's | setup +71 ps, hold +11 ps | `make flat-timing` |
 | Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 1.6% of the top's own cells | pass, pass, 1.3% | own checks |
 | Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (clean checkout of 98bb58b) | - | `make release-hashes` |
 | CI | passes, about 20 minutes | 10 passed, 0 failed, 599 s (4 threads, 98bb58b) | 10 passed, 522 s | `make ci` |
