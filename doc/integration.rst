@@ -846,8 +846,8 @@ ports, every pin's layer and place and the pin order are release 1.1's (the pins
 its signed-off DEF), and the lane and its views are release 1.0's. Each SRAM wrapper gates its
 memory's clock with the memory's chip enable, so a memory sees a clock edge only in the cycles
 that access it; what a memory stores and returns is unchanged, and in an idle cycle its read
-data keep their last value. The memories' clock runs on a tree of its own, 37 ps ahead of the
-registers that write them at SS and 24 ps at FF, so that the memories' clock pins are the
+data keep their last value. The memories' clock runs on a tree of its own, 34 ps ahead of the
+top's registers at SS and 19 ps at FF, so that the memories' clock pins are the
 earliest sinks of clk_fr. Scan chains keep their ports, count and lockup latches, but their
 order inside the top changed: a chain now passes the flops of one clock gate before the next,
 so scan patterns must be generated from release 1.2's netlist.
@@ -860,16 +860,16 @@ so scan patterns must be generated from release 1.2's netlist.
      - Release 1.2
      - Release 1.1
    * - placed cells, cell area
-     - 72,966, 11,563 um2
+     - 74,269, 11,664 um2
      - 80,351, 12,111 um2
    * - power on the workload (estimate)
      - about 159 mW (memories 9.4 mW)
      - 174.4 mW (memories 23.7 mW)
    * - clock insertion at SS, clk_ln, clk_fr, clk_q
-     - 543.2, 551.5, 567.3 ps
+     - 545.2, 537.4, 544.0 ps
      - 519.2, 519.9, 537.2 ps
    * - skew within a clock, between clocks at SS
-     - 69.7 ps, 60.7 ps
+     - 74.7 ps, 45.8 ps
      - 54.3 ps, 41.2 ps
 
 Hand-off views

@@ -282,9 +282,9 @@ typical-only view and is an estimate. A further 2,897 hold buffers in the bank s
 scan-in paths between its registers, which the flow times in functional mode with scan_en
 free. Release 1.2 fixes both at their causes (section Power and area recovery).
 
-Release 1.2's routed top holds 72,966 cells of its own against 48,866 at synthesis of its
-patched RTL (``excerpts/added_cells_release_1.2.txt``), and its layout adds 24,919 cells
-(2,275 um2).
+Release 1.2's routed top holds 74,269 cells of its own against 48,866 at synthesis of its
+patched RTL (``excerpts/added_cells_release_1.2.txt``), and its layout adds 26,221 cells
+(2,376 um2).
 
 .. list-table::
    :header-rows: 1
@@ -294,22 +294,22 @@ patched RTL (``excerpts/added_cells_release_1.2.txt``), and its layout adds 24,9
      - Release 1.2
    * - hold buffers, functional mode
      - 14,187
-     - 4,187 (the layout holds 5,600 delay cells)
+     - 3,635 (the layout holds 3,657 delay cells)
    * - hold buffers, shift mode
      - 499
-     - 1,404
+     - 3,635 (2,855 on the transmit words)
    * - electrical repair and ties
      - 13,890
-     - 15,891
+     - 15,877
    * - setup repair
      - 2,252
-     - 1,160
+     - 797
    * - clock cells, forwarded clocks, ports, scan
      - 2,000
      - 2,277
    * - total
      - 32,828
-     - 24,919
+     - 26,221
 
 Sign-off counts the synthesized cells without buffers and ties against the planned figure of
 the limits and passes up to 1.5 times it. Its size check reports the lane as 13,292 cells
@@ -746,7 +746,7 @@ repairs what shift hold needs. The memory tree adds some 40 cells.
 
 *Expected and found.* At the clock step on release 1.0's placement 1,607 write data pins
 still missed before repair, by 29 ps at worst, so most need one delay cell. Routed, the lead is
-37 ps at SS and 24 ps at FF on the first routed layout, and 2,191 hold cells end on write data
+34 ps at SS and 19 ps at FF on the release layout, and 1,825 hold cells end on write data
 pins against 7,888.
 
 Hold on scan-in paths
@@ -772,7 +772,7 @@ miss.
 for each gate, on M2 and M3; the routed layouts had no overflow and no router violation. Setup
 in shift mode has 10 ns. The scan shift check flushes the new chains on the routed netlist.
 
-*Expected and found.* A few hundred cells at the groups' ends; routed, 667 hold cells end on
+*Expected and found.* A few hundred cells at the groups' ends; routed, 682 hold cells end on
 scan inputs against 3,388.
 
 Memory clock energy
@@ -811,7 +811,7 @@ ring's 3,269 were not traced one by one. The placer's repair serves timing as we
 nothing back. A copy of the write data register for each group, and a floorplan that brings
 the decoder nearer the groups, are left for a later release.
 
-*Expected and found.* Unchanged in cause; routed, 15,891 cells, 1,463 um2.
+*Expected and found.* Unchanged in cause; routed, 15,877 cells, 1,459 um2.
 
 Expected totals against the goals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -826,18 +826,20 @@ Expected totals against the goals
    * - placed cells, at most 64,000
      - 80,351
      - some 71,500
-     - 72,966 (not met)
+     - 74,269 (not met)
    * - cell area, at most 11,000 um2
      - 12,111.2
      - some 11,400
-     - 11,563.2 (not met)
+     - 11,664.2 (not met)
    * - power on the workload, at most 172.5 mW
      - 174.4 (estimate)
      - some 160 (estimate)
      - run record Release 1.2
 
 The cell and area goals stay open after the attempts below, with the electrical repair as the
-limit.
+limit, and the shift-mode hold of the transmit words as a second cost: flat timing reads
+their shift-mode port reference 55 ps after the layout does, so the shift step holds them
+70 ps longer with buffers (section Sizes).
 
 Attempts
 ~~~~~~~~
@@ -863,4 +865,8 @@ Attempts
      - hold cells at the clock step 4,924 instead of 10,913
    * - 5
      - as 4, with chains by clock gate and the memories' clock gates
-     - the release layout: 72,966 placed cells, 11,563.2 um2
+     - 72,966 placed cells, 11,563.2 um2, but the transmit words 39.7 ps short at SS
+   * - 6
+     - as 5, with the shift step's hold on the transmit words by buffers alone
+     - the release layout: 74,269 placed cells, 11,664.2 um2, of which 2,855 shift-mode hold
+       buffers on the transmit words

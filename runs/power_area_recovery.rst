@@ -6,8 +6,8 @@ Release 1.2 lays out release 1.1's function again and gives back cells that clos
 copy with one more patch, ``release_1.2/01_memory_clock_gates.patch``, synthesized by the same
 script (``make r12-synth``); the layout runs the top's own stages in ``build/link_bank_r12``
 with the settings of ``flow/release_1.2.mk``. The lane, its views, the outline, ports, pins and
-pin order are release 1.1's. Figures below are from the clean checkout's build of commit
-cfd1b55 unless named otherwise; release 1.1's are from its sign-off at d3a6c04. Power rests
+pin order are release 1.1's. Figures below are from the release run's build of commit
+c493b8a unless named otherwise; release 1.1's are from its sign-off at d3a6c04. Power rests
 on the memories' typical-only views and is an estimate.
 
 Groups, causes and fixes
@@ -19,11 +19,11 @@ register clock at 348.5 ps and the memory's at 416.0 ps; with the view's 50 ps o
 missed by 42.6 ps, 57.6 ps with the 15 ps margin, and 1,992 of 2,048 write data pins missed.
 The memories now come off clk_fr while the trees are built and get a tree of their own from
 the clk_fr root multiplexer, whose root takes delay buffers until their mean arrival at SS is
-40 ps ahead of the registers that write them (two buffers; 37 ps reached at SS, 24 ps at FF
-on the routed layout). Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
+40 ps ahead of the registers that write them (34.4 ps reached at SS and 18.8 ps at FF
+against the top's registers on the routed layout). Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
 list of cells to avoid took out with the fractional-drive cells; that list keeps weak cells
 off crowded pins, and a delay cell has one input. Hold cells ending on write data pins fell
-from 7,888 to 2,432.
+from 7,888 to 1,825.
 
 *Hold on scan-in paths.* The worst path (``u_group_0.slot_data_0[150]`` on the branch of
 ``u_gate_slot_0``, 349.8 ps, to ``cap_line[252]`` pin SI on a copy of ``u_gate_capture``,
@@ -31,7 +31,7 @@ from 7,888 to 2,432.
 the branches of different clock gates. Within each tree a chain now passes the flops of one
 gate before the next (``scan.tcl``, gate groups north to south). Shift mode has the same
 trees, uncertainty and margin, so the case analysis on scan_en was left as it was. Hold cells
-ending on SI pins fell from 3,388 to 759.
+ending on SI pins fell from 3,388 to 682.
 
 *Electrical repair.* Unchanged in cause: the repairs lie on long nets (lanes' outputs to the
 frame receiver, port nets, the decoder's write data to four groups, the response builder's
@@ -63,20 +63,20 @@ cells).
      - of which in the bank store
    * - hold, functional mode
      - 14,187
-     - 4,187
-     - 2,309 (11,146 before)
+     - 3,635
+     - 1,931 (11,146 before)
    * - hold, shift mode
      - 499
-     - 1,404
-     - 23
+     - 3,635
+     - 40
    * - electrical repair and ties
      - 13,890
-     - 15,891
-     - 6,271
+     - 15,877
+     - 6,272
    * - setup repair
      - 2,252
-     - 1,160
-     - 19
+     - 797
+     - 10
    * - clock trees, script's clock cells, forwarded clocks
      - 1,100
      - 1,254
@@ -84,26 +84,28 @@ cells).
    * - port buffers, scan
      - 900
      - 1,023
-     - 17
+     - 14
    * - added in all
      - 32,828
-     - 24,919
-     - 9,111
+     - 26,221
+     - 8,739
    * - placed cells of the top
      - 80,351
-     - 72,966
+     - 74,269
      -
    * - cell area
      - 12,111.2 um2
-     - 11,563.2 um2
+     - 11,664.2 um2
      -
 
-Hold cells by the pin they end on: write data of the memories 7,888 before and 2,191 after,
-scan inputs 3,388 and 667, lane inputs 1,606 and 980, register D pins 700 and 537, and output
-ports 1,064 after. 5,600 cells of the layout are delay cells (HB1xp67 to HB4xp67). The
-shift-mode hold cells grew by 905, 1,033 of them now in the retiming strip on the transmit
-words, which the shift step holds 80 ps longer for flat timing; that cost is the price of the
-layout's shift-mode port reference sitting 55 ps ahead of flat timing's. The electrical repair
+Hold cells by the pin they end on: write data of the memories 7,888 before and 1,825 after,
+scan inputs 3,388 and 682, lane inputs 1,606 and 1,130, register D pins 700 and 531, and the
+transmit words (their output ports and port buffers) some 3,000 after. 3,657 cells of the
+layout are delay cells (HB1xp67 to HB4xp67), all from functional hold repair. The shift-mode
+hold cells grew from 499 to 3,635, 2,855 of them in the retiming strip: the shift step holds
+the transmit words 70 ps longer for flat timing, whose port reference sits 55 ps after the
+layout's, and does it with buffers, since delay cells there broke the words' functional budget.
+That trade takes back much of what the memories and the scan order gave. The electrical repair
 varies with placement: the layouts of the new flow placed 14,698 to 18,208 repair cells at
 placement, against 13,359 in release 1.0.
 
@@ -151,28 +153,27 @@ Timing and clocks
    * - sign-off setup at SS, hold at FF (functional, shift)
      - +96.6 ps, +13.8 ps, +11.3 ps
      - run record Release 1.2
-   * - flat timing, setup at SS, hold at FF
-     - +71 ps, +11 ps
-     - +71 ps, +4 ps (98bb58b); -39.7 ps setup on the transmit words (cfd1b55)
+   * - flat timing, setup at SS, hold at FF (functional, shift)
+     - +71 ps, +14 ps, +11 ps
+     - +5 ps, +13 ps, +13 ps
    * - insertion at SS, clk_ln, clk_fr, clk_q
      - 519.2, 519.9, 537.2 ps
-     - 543.2, 551.5, 567.3 ps
+     - 545.2, 537.4, 544.0 ps
    * - insertion at FF
      - 321.7, 332.6, 344.1 ps
-     - 341.0, 352.4, 362.0 ps
+     - 341.5, 342.3, 345.2 ps
    * - skew within clk_fr at SS and FF, memories counted
      - 54.3, 35.0 ps
-     - 69.7, 51.9 ps
+     - 74.7, 45.9 ps
    * - memories against the top's registers, mean, SS and FF
      - 6.8 and 7.5 ps after
-     - 37.4 and 23.9 ps ahead
+     - 34.4 and 18.8 ps ahead
    * - worst crossing skew at SS (clk_q to clk_fr, into the memories)
      - 35.4 ps
-     - 60.7 ps
+     - 45.8 ps
 
-The clock figures of release 1.2 are those of commit 98bb58b's layout (``make clock-figures``);
-the deeper clk_fr tree of the new placement (mean 551.5 against 519.9 ps at SS) carries the
-other clocks with it, all inside the 570 and 680 ps targets.
+The clock figures are those of the release run's own checks (``make clock-figures``), all
+inside the 570 and 680 ps targets and the 90 ps skew target.
 
 What failed on the way
 ----------------------
