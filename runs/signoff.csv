@@ -42,3 +42,15 @@ link_bank_eco,setup_slack_ns,0.096594
 link_bank_eco,synth_cells,48834
 link_bank_eco,timed_endpoints,92064
 link_bank_eco,wire_length_um,1.8074e+06
+link_bank_r12,bench_read_latency_max_ps,35000
+link_bank_r12,bench_read_latency_spread_ps,0
+link_bank_r12,bench_upstream_lines_per_kframe,1750
+link_bank_r12,cell_area_um2,11664.2
+link_bank_r12,core_area_um2,154077
+link_bank_r12,die_area_um2,157697
+link_bank_r12,hold_slack_ns,0.012632
+link_bank_r12,period_ns,1
+link_bank_r12,power_mw,160.189
+link_bank_r12,setup_slack_ns,0.010631
+link_bank_r12,synth_cells,48866
+link_bank_r12,wire_length_um,1.80031e+06
