@@ -715,9 +715,10 @@ patterns or fault coverage have been produced.
 Power
 -----
 
-Release 1.2 draws about 159 mW on the same workload (an estimate): its memories' clocks run only
-in the cycles that access them, which takes the memories from 23.7 to 9.4 mW, and the top's own
-cells draw 20.9 mW (section Release 1.2). The table below is release 1.1's.
+Release 1.2 draws 160.2 mW on the same workload (an estimate): its memories' clocks run only in
+the cycles that access them, which takes the macros from 152.7 to 138.0 mW, and the top's own
+cells draw 22.2 mW (clock 4.9, sequential 6.8, combinational 10.5). The table below is release
+1.1's.
 
 The top sign-off computed power on the bench's workload run (10,963.5 ns of traffic in
 functional mode, clk_ln at 1 ns, corner TT, without glitch power). Each lane counts with the
@@ -863,7 +864,7 @@ so scan patterns must be generated from release 1.2's netlist.
      - 74,269, 11,664 um2
      - 80,351, 12,111 um2
    * - power on the workload (estimate)
-     - about 159 mW (memories 9.4 mW)
+     - 160.2 mW (memories 9.4 mW)
      - 174.4 mW (memories 23.7 mW)
    * - clock insertion at SS, clk_ln, clk_fr, clk_q
      - 545.2, 537.4, 544.0 ps

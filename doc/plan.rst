@@ -834,7 +834,7 @@ Expected totals against the goals
    * - power on the workload, at most 172.5 mW
      - 174.4 (estimate)
      - some 160 (estimate)
-     - run record Release 1.2
+     - 160.2 (estimate, met)
 
 The cell and area goals stay open after the attempts below, with the electrical repair as the
 limit, and the shift-mode hold of the transmit words as a second cost: flat timing reads

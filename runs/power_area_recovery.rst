@@ -112,10 +112,10 @@ placement, against 13,359 in release 1.0.
 Power by part
 -------------
 
-From sign-off's power check on the workload (TT, no glitch power). Release 1.2's figures
-come from the layout of commit 98bb58b (recording run, whose other checks were stopped);
-release 1.1's from its sign-off. The lanes count as their views give them, the memories as
-their typical-only views do, so both totals are estimates.
+From sign-off's power check on the workload (TT, no glitch power): release 1.2's from the
+recording run on the release layout of commit c493b8a, release 1.1's from its sign-off. Each
+lane counts with the 7.831 mW of its own run and the memories as their typical-only views give
+them, so both totals are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -123,23 +123,26 @@ their typical-only views do, so both totals are estimates.
    * - Part
      - Release 1.1, mW
      - Release 1.2, mW
-   * - top's own cells (clock 4.8, sequential 6.9, combinational 10.0 in release 1.1)
-     - 21.6
-     - 20.9
-   * - 16 memories
-     - 23.7
-     - 9.4
-   * - eight lanes
-     - 129.0
-     - 129.0
+   * - clock network of the top
+     - 4.81
+     - 4.89
+   * - sequential cells
+     - 6.86
+     - 6.79
+   * - combinational cells
+     - 9.96
+     - 10.50
+   * - macros (eight lanes, 16 memories)
+     - 152.74
+     - 138.02
    * - total
-     - 174.4
-     - about 159
+     - 174.38
+     - 160.19
 
-The memories' part falls with their clock gates, as their view charges clock-pin energy per
-edge; the own cells' part falls by 0.7 mW with the hold cells that switched with the write
-data. The split of release 1.2's own cells into clock, sequential and combinational power
-comes with the release run (run record Release 1.2).
+The macros' part falls by 14.7 mW with the memories' clock gates, as their view charges
+clock-pin energy on every edge (the 16 memories drew 9.37 mW in this run). The combinational
+part grows by 0.54 mW with the shift-mode hold buffers on the transmit words, which switch in
+functional mode too, more than the hold buffers on the write data gave back.
 
 Timing and clocks
 -----------------
@@ -152,7 +155,7 @@ Timing and clocks
      - Release 1.2
    * - sign-off setup at SS, hold at FF (functional, shift)
      - +96.6 ps, +13.8 ps, +11.3 ps
-     - run record Release 1.2
+     - +10.6 ps, +12.6 ps, +12.6 ps
    * - flat timing, setup at SS, hold at FF (functional, shift)
      - +71 ps, +14 ps, +11 ps
      - +5 ps, +13 ps, +13 ps

@@ -58,7 +58,8 @@ unless a row names another. Release 1.1's figures are those of its sign-off at d
 |---|---|---|---|---|
 | Placed cells of the top | at most 64,000 (goal) | 74,269, not met (pending) | 80,351 | `make r12-added-cells`, sign-off `goals` |
 | Cell area of the top | at most 11,000 um2 (goal) | 11,664.2 um2, not met (pending) | 12,111.2 um2 | sign-off `placement` |
-| Power on the workload | at most 172.5 mW (goal) | about 159 mW (estimate: own cells 20.9 mW, memories 9.4 mW) | 174.4 mW (estimate) | sign-off `power` |
+| Power on the workload | at most 172.5 mW (goal) | 160.2 mW (estimate; memories 9.4 mW against 23.7) | 174.4 mW (estimate) | sign-off `power` (recording run) |
+| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +10.6 ps, +12.6 ps | +96.6 ps, +11.3 ps | top sign-off `slack` |
 | Hold cells added, functional and shift | none | 3,635 and 3,635 | 14,187 and 499 | `make r12-added-cells` |
 | Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
