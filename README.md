@@ -26,13 +26,14 @@ The goals on placed cells (64,000) and cell area (11,000 um2) are not met: 74,26
 11,664.2 um2, held by the electrical repair of long nets, which the attempts of the plan did not
 reduce; both are pending rows.
 
-**Release 1.2 is not yet signed off.** A fresh clone of commit cfd1b55 gave SIGNOFF PASS at
-the lane under the release bars (27 checks), and the top's checks passed as far as they ran,
-frozen check included, until flat timing found the transmit words 39.7 ps short of their
-budget at SS, because the shift step's delay cells on them are three times slower at SS
-(`runs/excerpts/release_run_cfd1b55.txt`). Commit c493b8a repairs shift hold with buffers
-alone and holds the words 70 ps longer; on its layout flat timing passes (setup +5 ps at SS,
-shift hold +13 ps at FF). Its release run is recorded in `runs/release_1.2.rst`.
+**Release 1.2 is not signed off.** Its release run from a fresh clone of commit c493b8a
+(`runs/release_1.2.rst`) gave SIGNOFF PASS at the lane under the release bars (27 checks) and
+every own check passing on the top (flat timing +5 ps setup and +13 ps hold, clock figures,
+scan shift, four-state reset, SLVT share, routed-netlist latency), and no check of the top had
+failed when the session's time ran out with its last checks (timing audit, power, IR drop,
+faults, goals, record) still running. Under the release bars the two pending goals fail by
+definition. An earlier run on commit cfd1b55 was stopped when flat timing found the transmit
+words 39.7 ps short (`runs/excerpts/release_run_cfd1b55.txt`).
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
 ECO on release 1.0's routed top (`runs/eco_fault_injection.rst`) and stays signed off as
@@ -63,14 +64,14 @@ unless a row names another. Release 1.1's figures are those of its sign-off at d
 | Hold cells added, functional and shift | none | 3,635 and 3,635 | 14,187 and 499 | `make r12-added-cells` |
 | Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
-| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (cfd1b55) | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | open (see above) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
-| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (cfd1b55) | - | sign-off `frozen` |
+| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks | SIGNOFF PASS, 27 checks | lane sign-off |
+| Top: sign-off | SIGNOFF PASS | not signed off: goals pending, last checks unfinished (c493b8a) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
+| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass | - | sign-off `frozen` |
 | Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 545.2, 537.4, 544.0 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
 | Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 74.7 ps, 45.8 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
 | Flat timing, both modes, SS and FF | 0 ps | setup +5 ps, hold +13 ps (both modes) | setup +71 ps, hold +11 ps | `make flat-timing` |
 | Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 1.7% of the top's own cells | pass, pass, 1.3% | own checks |
-| Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (clean checkout of 98bb58b) | - | `make release-hashes` |
+| Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (clean checkout of 98bb58b, release clone of c493b8a) | - | `make release-hashes` |
 | CI | passes, about 20 minutes | 10 passed, 0 failed, 599 s (4 threads, 98bb58b) | 10 passed, 522 s | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing and power views.
