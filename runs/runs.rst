@@ -130,11 +130,31 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 0
      - 12,111 um2 own cells, 157,697 um2 die
+   * - `power_area_recovery`_
+     - top, release 1.2, commit c493b8a
+     - routed, recording sign-off run (bench, placement, power, slack, size, routing)
+     - +10.6
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 11,664 um2 own cells, 74,269 placed, 160.2 mW (estimate)
+   * - `release_1.2`_
+     - both levels, commit c493b8a, fresh clone, release bars
+     - lane SIGNOFF PASS, own checks pass, top's last checks unfinished
+     - +10.6
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 157,697 um2 die, frozen check against release 1.1 passing
 
 .. _closure: closure.rst
 .. _release_1.0: release_1.0.rst
 .. _eco_fault_injection: eco_fault_injection.rst
 .. _release_1.1: release_1.1.rst
+.. _power_area_recovery: power_area_recovery.rst
+.. _release_1.2: release_1.2.rst
 .. _lane_first_placement: lane_first_placement.rst
 .. _top_first_placement: top_first_placement.rst
 .. _lane_signoff: lane_signoff.rst

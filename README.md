@@ -64,6 +64,7 @@ unless a row names another. Release 1.1's figures are those of its sign-off at d
 | Hold cells added, functional and shift | none | 3,635 and 3,635 | 14,187 and 499 | `make r12-added-cells` |
 | Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
 | Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks | SIGNOFF PASS, 27 checks | lane sign-off |
 | Top: sign-off | SIGNOFF PASS | not signed off: goals pending, last checks unfinished (c493b8a) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
 | Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass | - | sign-off `frozen` |
