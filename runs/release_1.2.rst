@@ -99,5 +99,5 @@ The same check in the release clone of commit c493b8a, after the floorplan and s
 changes, rebuilt both releases with the same hashes (``excerpts/release_hashes_c493b8a.txt``). CI on commit 98bb58b from a fresh clone with an
 empty HOME on 4 threads: 10 passed, 0 failed in 599 s.
 
-Excerpts: ``excerpts/release_run_c493b8a.txt`` and the stopped run on commit cfd1b55,
+The routed top is ``link_bank_r12.png`` (``make r12-final``). Excerpts: ``excerpts/release_run_c493b8a.txt`` and the stopped run on commit cfd1b55,
 ``excerpts/release_run_cfd1b55.txt``.
