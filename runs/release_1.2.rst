@@ -13,9 +13,9 @@ Release run
 of commit c493b8a from 21:25 UTC, on the build folder of a clean checkout of commit
 98bb58b: the stages are stamped by the content of their inputs, so the lane, release 1.1's
 patched sources and the unchanged stages of the top were taken as built there, and the run
-rebuilt the top from its shift step on. At 22:50 UTC the top's sign-off was still running
-(its timing audit, power with IR drop, faults, goals and record had not reported), and the
-session's time ran out before it ended; the table gives what had reported by then.
+rebuilt the top from its shift step on. At 23:15 UTC the top's sign-off was still running
+(IR drop, faults, goals and record had not reported), and the session's time ran out before
+it ended; the table gives what had reported by then.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,8 @@ session's time ran out before it ended; the table gives what had reported by the
      - SIGNOFF PASS, 27 checks
    * - top, release 1.2
      - ``signoff run signoff/link_bank_r12.toml --release``
-     - not finished at 22:50; no check had failed. Those that had reported include frozen
+     - not finished at 23:15; no check had failed. Those that had reported include exceptions,
+       clocks (16 items), constrained, sdc, macros, power (4 items), frozen
        (ports, pins, pin order, outline, M8 and M9 of release 1.1), equiv, rtl, gatesim (24
        items), mutants (4), lvs, placement, electrical, parasitics, slack (36 items), corners,
        drc and grid; the lines of the two sign-offs interleave, so the excerpt does not tell

@@ -30,8 +30,8 @@ reduce; both are pending rows.
 (`runs/release_1.2.rst`) gave SIGNOFF PASS at the lane under the release bars (27 checks) and
 every own check passing on the top (flat timing +5 ps setup and +13 ps hold, clock figures,
 scan shift, four-state reset, SLVT share, routed-netlist latency), and no check of the top had
-failed when the session's time ran out with its last checks (timing audit, power, IR drop,
-faults, goals, record) still running. Under the release bars the two pending goals fail by
+failed when the session's time ran out with its last checks (IR drop, faults, goals, record)
+still running. Under the release bars the two pending goals fail by
 definition. An earlier run on commit cfd1b55 was stopped when flat timing found the transmit
 words 39.7 ps short (`runs/excerpts/release_run_cfd1b55.txt`).
 
