@@ -13,9 +13,9 @@ Release run
 of commit c493b8a from 21:25 UTC, on the build folder of a clean checkout of commit
 98bb58b: the stages are stamped by the content of their inputs, so the lane, release 1.1's
 patched sources and the unchanged stages of the top were taken as built there, and the run
-rebuilt the top from its shift step on. At 23:15 UTC the top's sign-off was still running
-(IR drop, faults, goals and record had not reported), and the session's time ran out before
-it ended; the table gives what had reported by then.
+rebuilt the top from its shift step on. The top's sign-off ended after 23:15 UTC with SIGNOFF
+FAIL: 30 checks passed and two failed, goals (the two pending rows) and record (no row of
+``link_bank_r12`` in ``runs/signoff.csv`` at this commit).
 
 .. list-table::
    :header-rows: 1
@@ -28,14 +28,10 @@ it ended; the table gives what had reported by then.
      - SIGNOFF PASS, 27 checks
    * - top, release 1.2
      - ``signoff run signoff/link_bank_r12.toml --release``
-     - not finished at 23:15; no check had failed. Those that had reported include exceptions,
-       clocks (16 items), constrained, sdc, macros, power (4 items), frozen
-       (ports, pins, pin order, outline, M8 and M9 of release 1.1), equiv, rtl, gatesim (24
-       items), mutants (4), lvs, placement, electrical, parasitics, slack (36 items), corners,
-       drc and grid; the lines of the two sign-offs interleave, so the excerpt does not tell
-       every earlier line's level. Under the release bars the two pending goals fail by
-       definition, and the record check compares with a ``runs/signoff.csv`` that held no row
-       of ``link_bank_r12`` at this commit
+     - SIGNOFF FAIL, 30 checks passed (frozen against release 1.1, equiv, rtl, gatesim,
+       mutants, coverage, faults 6 of 6, lvs, drc, ir, power, slack, clocks and the rest);
+       failed: goals (placed cells 74,269 and cell area 11,664 um2, the pending rows) and
+       record (its rows were written by the recording run after this commit)
    * - own checks on the top's database
      - ``make -k checks flat-timing clock-figures`` with release 1.2's netlist and parasitics
      - all pass

@@ -141,7 +141,7 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 11,664 um2 own cells, 74,269 placed, 160.2 mW (estimate)
    * - `release_1.2`_
      - both levels, commit c493b8a, fresh clone, release bars
-     - lane SIGNOFF PASS, own checks pass, top's last checks unfinished
+     - lane SIGNOFF PASS, own checks pass, top SIGNOFF FAIL on goals and record only
      - +10.6
      - 0
      - +12.6

@@ -27,12 +27,12 @@ The goals on placed cells (64,000) and cell area (11,000 um2) are not met: 74,26
 reduce; both are pending rows.
 
 **Release 1.2 is not signed off.** Its release run from a fresh clone of commit c493b8a
-(`runs/release_1.2.rst`) gave SIGNOFF PASS at the lane under the release bars (27 checks) and
+(`runs/release_1.2.rst`) gave SIGNOFF PASS at the lane under the release bars (27 checks),
 every own check passing on the top (flat timing +5 ps setup and +13 ps hold, clock figures,
-scan shift, four-state reset, SLVT share, routed-netlist latency), and no check of the top had
-failed when the session's time ran out with its last checks (IR drop, faults, goals, record)
-still running. Under the release bars the two pending goals fail by
-definition. An earlier run on commit cfd1b55 was stopped when flat timing found the transmit
+scan shift, four-state reset, SLVT share, routed-netlist latency), and SIGNOFF FAIL at the top
+with 30 checks passed and two failed: goals (the pending cell and area rows) and record, whose
+rows for the new configuration were written by a recording run and committed after that commit.
+An earlier run on commit cfd1b55 was stopped when flat timing found the transmit
 words 39.7 ps short (`runs/excerpts/release_run_cfd1b55.txt`).
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
@@ -66,7 +66,7 @@ unless a row names another. Release 1.1's figures are those of its sign-off at d
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
 | Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | not signed off: goals pending, last checks unfinished (c493b8a) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
+| Top: sign-off | SIGNOFF PASS | SIGNOFF FAIL: 30 passed; goals (pending) and record failed (c493b8a) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
 | Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass | - | sign-off `frozen` |
 | Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 545.2, 537.4, 544.0 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
 | Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 74.7 ps, 45.8 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
