@@ -46,6 +46,13 @@ layout_command = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1)
 ECO_SETUP_OPTIONS = -skip_cell_moves -skip_placing_again
 ECO_HOLD_OPTIONS = -skip_cell_moves -skip_placing_again -hold_missed_only
 
+# hold repair in the clock and route stages of release 1.2's top
+# By default hold repair also pads ends that already meet the hold margin, for coupling and
+# variation that sign-off does not count: on release 1.2's global routes that took 2,035
+# buffers at 1,176 ends that met the 15 ps margin. The option pads only the ends that miss it,
+# as in the ECO stage.
+HOLD_REPAIR_OPTIONS = -hold_missed_only
+
 # Constraints that match nothing and endpoints that nothing times only warn in the layout
 # tool, so its log is searched for them.
 # $(call check_layout_log,LOG)
