@@ -48,12 +48,14 @@ SIGNOFF_CORES ?= $(THREADS)
 signoff-lane: lane-final lane-views
 	$(SIGNOFF) run signoff/lane.toml --out build/signoff/lane -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-top: lane-final lane-views r12-sources r12-final
+# The frozen check compares the new top with release 1.1's routed top, which is built too.
+signoff-top: lane-final lane-views r12-sources r12-final eco-final
 	$(SIGNOFF) run signoff/link_bank_r12.toml --out build/signoff/link_bank_r12 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-checks: lane-final lane-views r12-sources r12-final
 	$(MAKE) -k checks flat-timing clock-figures CHECK_LANE_STAGE=final CHECK_TOP_NETLIST=$(R12_BUILD)/final.v \
 	    FLAT_TOP_NETLIST=$(R12_BUILD)/final.v FLAT_TOP_SPEF='$(R12_BUILD)/final_%.spef' \
+	    FLAT_SDC_EXTRA_shift=$(R12_SHIFT_WORDS_SDC) \
 	    RESET_RTL="$(R12_RESET_RTL)" LATENCY_BENCH="$(R12_LATENCY_BENCH)"
 
 signoff: signoff-lane signoff-top signoff-checks

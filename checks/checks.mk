@@ -156,6 +156,9 @@ FLAT_TOP_SPEF ?= $(TOP_BUILD)/final_%.spef
 FLAT_LANE_NETLIST ?= $(LANE_VIEWS)/lane.v
 FLAT_LANE_SPEF ?= $(LANE_VIEWS)/lane_%.spef
 FLAT_SDC ?= constraints/link_bank/%.sdc
+# constraints read after the mode's own, by mode (release 1.2's shift mode has one)
+FLAT_SDC_EXTRA_func ?=
+FLAT_SDC_EXTRA_shift ?=
 FLAT_MODES = func shift
 FLAT_CORNERS = ss ff
 
@@ -185,7 +188,7 @@ flat-timing: $(FLAT_TIMING_RUNS)
 
 $(FLAT_TIMING_RUNS): flat-timing-%:
 	@mkdir -p $(FLAT_BUILD)
-	@$(call flat_timing,$(FLAT_BUILD)/$(subst -,_,$*).log,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+	@$(call flat_timing,$(FLAT_BUILD)/$(subst -,_,$*).log,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_SDC_EXTRA_$(word 1,$(subst -, ,$*))))
 	@$(call check_layout_log,$(FLAT_BUILD)/$(subst -,_,$*).log)
 	@grep '^flat' $(FLAT_BUILD)/$(subst -,_,$*).log
 

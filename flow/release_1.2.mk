@@ -12,18 +12,21 @@ R12_MEMORY_CLOCK = MEMORY_CLOCK_LEAD=40 MEMORY_CLOCK_PIN=clk MEMORY_CLOCK_BUFFER
 # Scan chains run through the flops of one clock gate before the next.
 R12_SCAN = SCAN_GATE_GROUPS=1
 R12_HOLD_CELLS = HOLD_DELAY_CELLS="HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L"
+# Hold repair after the tree and on the global routes pads only the ends that miss the
+# flow's 15 ps hold margin, as the ECO stage does (tools/tools.mk).
+R12_HOLD_REPAIR = HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
 
 r12_paths = BUILD_DIR=$(R12_BUILD) REPORT_DIR=$(R12_BUILD)/reports
 # The pins of release 1.1, from its signed-off DEF (flow/link_bank/pin_file.py).
 R12_PINS = flow/link_bank/pins_release_1.1.tcl
 r12_environment = $(top_environment) $(r12_paths) $(R12_SCAN) PIN_FILE=$(R12_PINS)
-r12_cts_environment = $(top_cts_environment) $(r12_paths) $(R12_MEMORY_CLOCK) $(R12_HOLD_CELLS)
+r12_cts_environment = $(top_cts_environment) $(r12_paths) $(R12_MEMORY_CLOCK) $(R12_HOLD_CELLS) $(R12_HOLD_REPAIR)
 # The shift step repairs with buffers alone. On the transmit words its cells must fit the
 # functional setup window to tx_clk as well, and a delay cell is some three times slower at SS
 # than at FF, a buffer 1.6 times: three delay cells that held a word in shift mode took 334 ps
 # at SS and left it 39.7 ps short of its functional budget.
 r12_shift_environment = $(top_shift_environment) $(r12_paths) SDC_FILE=$(R12_SHIFT_SDC) SHIFT_HOLD_KEEP=1
-r12_route_environment = $(top_route_environment) $(r12_paths) $(R12_HOLD_CELLS)
+r12_route_environment = $(top_route_environment) $(r12_paths) $(R12_HOLD_CELLS) $(R12_HOLD_REPAIR)
 r12_eco_environment = $(top_eco_environment) $(r12_paths) $(R12_HOLD_CELLS)
 r12_finish_environment = $(top_finish_environment) $(r12_paths)
 
@@ -59,17 +62,18 @@ $(R12_BUILD)/synth.v: $(R12_BUILD)/synth.stamp
 r12-sources: $(R12_SOURCE)/applied
 r12-synth: $(R12_BUILD)/synth.v
 
-# Shift mode's port budgets count from the register nearest the mean arrival of scan_clk.
-# Flat timing counts the lanes' flops in that mean, which the layout sees only through their
-# views. Its reference (u_scheduler.u_staging_1.entry_word[104] at 377.0 ps) came 55 ps after
-# the layout's at FF, and 139 transmit words were 12.5 ps short. Routing and functional repair
-# then took up to 20 ps more off words that the shift step had left alone, so it holds the
-# transmit words 70 ps longer; at 80 ps one word came 0.4 ps short of its functional budget.
+# In shift mode the forwarded clocks are held low, so no receive word changes and no transmit
+# word is sampled, and neither has a hold to keep at its pins; release 1.2's shift constraints
+# say so (constraints/link_bank/shift_words_release_1.2.sdc, read after shift.sdc). Before,
+# the shift step held the transmit words to the reference register's edge and 70 ps beyond it,
+# for flat timing, whose reference came 55 ps after the layout's: 2,855 hold buffers on the
+# transmit words, the words' setup to tx_clk down to +10.6 ps, and some 700 hold buffers on
+# the receive words into the lanes.
+R12_SHIFT_WORDS_SDC = constraints/link_bank/shift_words_release_1.2.sdc
 R12_SHIFT_SDC = $(R12_BUILD)/shift.sdc
-$(R12_SHIFT_SDC): $(TOP_SHIFT_SDC) flow/release_1.2.mk
+$(R12_SHIFT_SDC): $(TOP_SHIFT_SDC) $(R12_SHIFT_WORDS_SDC) flow/release_1.2.mk
 	@mkdir -p $(@D)
-	@cp $< $@
-	@echo 'set_output_delay {*}$$shift_clock -min -70 [get_ports tx_data_*]' >> $@
+	@cat $(TOP_SHIFT_SDC) $(R12_SHIFT_WORDS_SDC) > $@
 
 $(R12_BUILD)/floorplan.stamp: $(R12_BUILD)/synth.v $(R12_PINS) $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) flow/link_bank/floorplan.tcl flow/common/units.tcl $(TOP_COMMON) FORCE
 	$(call content_stamp,$(r12_environment))

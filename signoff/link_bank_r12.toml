@@ -7,9 +7,12 @@ design = "designs/link_bank_r12.json"
 name = "func"
 sdc = ["constraints/link_bank/func.sdc"]
 
+# Release 1.2's shift constraints drop the receive and transmit words' hold at their pins: the
+# forwarded clocks are held low in shift mode, so the SerDes launches and samples no word
+# (constraints/link_bank/shift_words_release_1.2.sdc).
 [[mode]]
 name = "shift"
-sdc = ["constraints/link_bank/shift.sdc"]
+sdc = ["constraints/link_bank/shift.sdc", "constraints/link_bank/shift_words_release_1.2.sdc"]
 
 # the patched RTL of release 1.1 as synthesized, and its new layout
 [files]
@@ -70,6 +73,20 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
+
+# No clock launches the receive words or samples the transmit words in shift mode (the
+# forwarded clocks are held low), so their minimum delays equal the half period of the
+# maximum, and hold at the pins asks nothing. These entries stand before the one for every
+# port, so that they bind.
+[[timing.port]]
+name = "rx_data_*"
+modes = ["shift"]
+input_ns = [5.0, 5.0]
+
+[[timing.port]]
+name = "tx_data_*"
+modes = ["shift"]
+output_ns = [5.0, 5.0]
 
 [[timing.port]]
 name = "*"

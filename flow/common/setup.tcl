@@ -56,3 +56,11 @@ proc report_timing_as_is {stage} {
     report_checks -path_delay max -corner ss -group_path_count 1 -format end
     report_checks -path_delay min -corner ff -group_path_count 1 -format end
 }
+
+# options of hold repair that a release's settings give (HOLD_REPAIR_OPTIONS), none by default
+proc hold_repair_options {} {
+    if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+        return $::env(HOLD_REPAIR_OPTIONS)
+    }
+    return {}
+}

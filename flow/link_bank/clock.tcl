@@ -627,7 +627,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
     unset_dont_use $::env(HOLD_DELAY_CELLS)
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
     set_dont_use $::env(HOLD_DELAY_CELLS)
 }
