@@ -480,6 +480,10 @@ own pin in the top sign-off, as the middle of its early and late arrival.
 
 The SerDes must meet the following at the block's pins, including its own distribution of
 ``rx_clk_N`` and ``tx_clk_N`` from the pins. The forwarded clocks are held low in shift mode.
+In release 1.2 the transmit words are not timed for a sampler in shift mode, and the receive
+words are taken to be still while shifting: a SerDes must neither sample ``tx_data_N`` nor
+change ``rx_data_N`` while scan_mode is high, which it does not when it works on the forwarded
+clocks alone.
 
 .. list-table::
    :header-rows: 1
@@ -715,10 +719,10 @@ patterns or fault coverage have been produced.
 Power
 -----
 
-Release 1.2 draws 160.2 mW on the same workload (an estimate): its memories' clocks run only in
-the cycles that access them, which takes the macros from 152.7 to 138.0 mW, and the top's own
-cells draw 22.2 mW (clock 4.9, sequential 6.8, combinational 10.5). The table below is release
-1.1's.
+Release 1.2 draws 159.14 mW on the same workload (an estimate): its memories' clocks run only
+in the cycles that access them, which takes the macros from 152.7 to 138.0 mW, and the top's
+own cells draw 21.1 mW (clock 4.86, sequential 6.82, combinational 9.44). The table below
+is release 1.1's.
 
 The top sign-off computed power on the bench's workload run (10,963.5 ns of traffic in
 functional mode, clk_ln at 1 ns, corner TT, without glitch power). Each lane counts with the
@@ -851,7 +855,9 @@ data keep their last value. The memories' clock runs on a tree of its own, 34 ps
 top's registers at SS and 19 ps at FF, so that the memories' clock pins are the
 earliest sinks of clk_fr. Scan chains keep their ports, count and lockup latches, but their
 order inside the top changed: a chain now passes the flops of one clock gate before the next,
-so scan patterns must be generated from release 1.2's netlist.
+so scan patterns must be generated from release 1.2's netlist. In shift mode the receive
+and transmit words have no hold budget at their pins, since the forwarded clocks are held low
+(section Forwarded clocks).
 
 .. list-table::
    :header-rows: 1
@@ -861,17 +867,19 @@ so scan patterns must be generated from release 1.2's netlist.
      - Release 1.2
      - Release 1.1
    * - placed cells, cell area
-     - 74,269, 11,664 um2
+     - 69,441, 11,340.5 um2
      - 80,351, 12,111 um2
    * - power on the workload (estimate)
-     - 160.2 mW (memories 9.4 mW)
+     - 159.14 mW (memories 9.4 mW)
      - 174.4 mW (memories 23.7 mW)
    * - clock insertion at SS, clk_ln, clk_fr, clk_q
-     - 545.2, 537.4, 544.0 ps
+     - 545.3, 536.8, 544.8 ps
      - 519.2, 519.9, 537.2 ps
    * - skew within a clock, between clocks at SS
-     - 74.7 ps, 45.8 ps
+     - 69.9 ps, 46.3 ps
      - 54.3 ps, 41.2 ps
+
+The figures of release 1.2 are those of its layout of commit be9de6f (run record Release 1.2).
 
 Hand-off views
 --------------

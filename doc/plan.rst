@@ -282,34 +282,42 @@ typical-only view and is an estimate. A further 2,897 hold buffers in the bank s
 scan-in paths between its registers, which the flow times in functional mode with scan_en
 free. Release 1.2 fixes both at their causes (section Power and area recovery).
 
-Release 1.2's routed top holds 74,269 cells of its own against 48,866 at synthesis of its
-patched RTL (``excerpts/added_cells_release_1.2.txt``), and its layout adds 26,221 cells
-(2,376 um2).
+Release 1.2's routed top holds 69,441 cells of its own against 48,866 at synthesis of its
+patched RTL (``excerpts/added_cells_release_1.2.txt``, layout of commit be9de6f), and its
+layout adds 21,393 cells (2,050.2 um2). The layout of commit c493b8a, the first release run's,
+held 74,269 and added 26,221 (2,375.5 um2; ``excerpts/added_cells_release_1.2_c493b8a.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
      - Release 1.0 and 1.1
-     - Release 1.2
+     - Release 1.2, c493b8a
+     - Release 1.2, be9de6f
    * - hold buffers, functional mode
      - 14,187
-     - 3,635 (the layout holds 3,657 delay cells)
+     - 3,635 (3,657 delay cells)
+     - 2,406 (1,986 delay cells)
    * - hold buffers, shift mode
      - 499
      - 3,635 (2,855 on the transmit words)
+     - 216 (none on the words)
    * - electrical repair and ties
      - 13,890
      - 15,877
+     - 16,226
    * - setup repair
      - 2,252
      - 797
+     - 273
    * - clock cells, forwarded clocks, ports, scan
      - 2,000
      - 2,277
+     - 2,272
    * - total
      - 32,828
      - 26,221
+     - 21,393
 
 Sign-off counts the synthesized cells without buffers and ties against the planned figure of
 the limits and passes up to 1.5 times it. Its size check reports the lane as 13,292 cells
@@ -811,7 +819,60 @@ ring's 3,269 were not traced one by one. The placer's repair serves timing as we
 nothing back. A copy of the write data register for each group, and a floorplan that brings
 the decoder nearer the groups, are left for a later release.
 
-*Expected and found.* Unchanged in cause; routed, 15,877 cells, 1,459 um2.
+*Expected and found.* Unchanged in cause; routed, 15,877 cells and 1,459 um2 on c493b8a's
+layout, 16,226 cells and 1,516.5 um2 on be9de6f's.
+
+Shift-mode hold of the receive and transmit words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This group and the next were added after the release run of commit c493b8a, which missed both
+goals; the plan's review did not see them.
+
+*Cause.* shift.sdc holds every port to half the shift period from the reference register's
+edge, the receive and transmit words too, with a minimum delay of 0. On the layout of c493b8a
+the shift step then added 3,635 hold cells: 2,855 on the transmit words, which it held 70 ps
+beyond the reference because flat timing reads that reference 55 ps later than the layout
+does, and some 700 on the receive words into the lanes (before repair, 512 lane inputs
+``u_lane_N/rx_data[N]`` missed shift-mode hold at FF, and one scan input). On the transmit
+words the same cells stand in the functional path to the pin, so their setup to tx_clk_N fell
+to +10.6 ps at sign-off.
+
+*Fix.* While scan_mode is 1 every forwarded clock is held low (interface specification,
+section Word interface timing), so the SerDes launches no receive word and samples no transmit
+word, and neither has a hold to keep at its pins. The bench checks rx_clk_0 to rx_clk_7 and
+tx_clk_0 to tx_clk_7 at every scan_clk edge in shift mode, and a fault with the forwarding
+enable stuck high fails it. Release 1.2's shift mode reads
+``constraints/link_bank/shift_words_release_1.2.sdc`` after shift.sdc, which gives the words
+a minimum delay equal to the maximum, half the shift period; the sign-off configuration
+states the same budget for them. No exception is added: the words keep their setup and hold
+checks, and hold at the pins asks nothing. The rule of shift.sdc was tighter than its reason,
+which is a SerDes that samples in shift mode, and the paths above show it.
+
+*Cost.* None in functional mode. A SerDes that sampled or launched words in shift mode would
+now see no bound on them; the interface specification states that it sees no clock then.
+
+*Expected and found.* Some 3,500 fewer cells. On the flow's layout of commit be9de6f the shift
+step adds 216 hold cells, and the transmit words keep about 100 ps of setup at SS.
+
+Padding in hold repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+*Cause.* On the layout with the new shift budgets, as first built without this fix, the route
+stage's hold repair on the global routes found no end under the flow's 15 ps margin after its
+first passes, yet added 2,035 buffers: by default the layout tool pads ends that meet the
+margin narrowly, for coupling and variation that sign-off does not count, here 1,176 ends.
+The route stage's functional hold cells rose to 2,472 there, against 1,425 on c493b8a's
+layout, where the shift step's cells had already delayed many of those paths.
+
+*Fix.* The clock and route stages of release 1.2 pad only the ends that miss the margin, as
+the ECO stage already did (``HOLD_REPAIR_OPTIONS`` in ``tools/tools.mk``). The 15 ps margin
+stays; so do the uncertainties and derates.
+
+*Cost.* Ends that met the margin on global routes may lose a few ps on the detailed routes;
+the ECO stage repairs those that then miss it, on extracted parasitics.
+
+*Expected and found.* Some 2,000 fewer cells. On the flow's layout of be9de6f the route stage
+adds 301 functional hold cells and the ECO stage 40.
 
 Expected totals against the goals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -822,24 +883,27 @@ Expected totals against the goals
    * - Goal
      - Release 1.1
      - Expected
-     - Found
+     - Found, c493b8a
+     - Found, be9de6f
    * - placed cells, at most 64,000
      - 80,351
      - some 71,500
      - 74,269 (not met)
+     - 69,441 (not met)
    * - cell area, at most 11,000 um2
      - 12,111.2
      - some 11,400
      - 11,664.2 (not met)
+     - 11,340.5 (not met)
    * - power on the workload, at most 172.5 mW
      - 174.4 (estimate)
      - some 160 (estimate)
      - 160.2 (estimate, met)
+     - 159.14 (estimate, met)
 
-The cell and area goals stay open after the attempts below, with the electrical repair as the
-limit, and the shift-mode hold of the transmit words as a second cost: flat timing reads
-their shift-mode port reference 55 ps after the layout does, so the shift step holds them
-70 ps longer with buffers (section Sizes).
+The expected column was written before the first release layout. The cell and area goals stay
+open after the attempts below, with the electrical repair of long nets as the limit: 16,226
+cells and 1,516.5 um2 of the 21,393 cells and 2,050.2 um2 that the layout adds.
 
 Attempts
 ~~~~~~~~
@@ -868,5 +932,28 @@ Attempts
      - 72,966 placed cells, 11,563.2 um2, but the transmit words 39.7 ps short at SS
    * - 6
      - as 5, with the shift step's hold on the transmit words by buffers alone
-     - the release layout: 74,269 placed cells, 11,664.2 um2, of which 2,855 shift-mode hold
-       buffers on the transmit words
+     - the layout of commit c493b8a: 74,269 placed cells, 11,664.2 um2, of which 2,855
+       shift-mode hold buffers on the transmit words
+   * - 7
+     - as 6, with the layout tool's repair of nets that switching neighbours disturb turned
+       off (sign-off counts no crosstalk)
+     - 72,693 placed cells; the placer's repair kept 13,920 buffers instead of 14,254, and the
+       rest of the difference lies within the spread between placements (hold cells rose by
+       439, shift hold fell by 1,495)
+   * - 8
+     - as 6, with a lower price of area for period in the placer's repair, and separately with
+       slack beyond the target given back for area
+     - the placer's repair still grew the area by 13.8% and 14.1% (13.9% before): its first
+       pass repairs slew and load, which no price changes; stopped at the clock step
+   * - 9
+     - power recovery by sizing on the clock step's database (repair_timing -recover_power)
+     - taken back by the tool: 4,293 cells resized for 0.1% of area, at a setup loss of 9.6 ps
+   * - 10
+     - as 6, with the shift budgets of the words (section Shift-mode hold of the receive and
+       transmit words)
+     - 71,658 placed cells; shift hold 60 cells, but functional hold on the global routes
+       rose by 1,047 (padding, next row)
+   * - 11
+     - as 10, with hold repair padding only the ends that miss the margin (section Padding in
+       hold repair)
+     - the layout of release 1.2: 69,441 placed cells, added cell area 2,050.2 um2

@@ -6,9 +6,11 @@ Release 1.2 lays out release 1.1's function again and gives back cells that clos
 copy with one more patch, ``release_1.2/01_memory_clock_gates.patch``, synthesized by the same
 script (``make r12-synth``); the layout runs the top's own stages in ``build/link_bank_r12``
 with the settings of ``flow/release_1.2.mk``. The lane, its views, the outline, ports, pins and
-pin order are release 1.1's. Figures below are from the release run's build of commit
-c493b8a unless named otherwise; release 1.1's are from its sign-off at d3a6c04. Power rests
-on the memories' typical-only views and is an estimate.
+pin order are release 1.1's. Figures of release 1.2 are from the layout of commit be9de6f
+(built at 8 threads in a fresh clone whose build folder started empty, the same final DEF as
+the working build's) and from its sign-off runs, unless named otherwise; the column c493b8a
+gives the layout of the first release run, and release 1.1's figures come from its sign-off at
+d3a6c04. Power rests on the memories' typical-only views and is an estimate.
 
 Groups, causes and fixes
 ------------------------
@@ -46,6 +48,24 @@ held outputs are as before; rd_out keeps its value in idle cycles where the mode
 unknown, which nothing reads. The gates stand beside the memories' clock pins, sized to
 ICGx5 SLVT: the RTL's ICGx1 took 192 ps and a 389 ps edge at SS into the 26 fF clock pin.
 
+*Shift-mode hold of the receive and transmit words.* On c493b8a's layout the shift step added
+3,635 hold cells: 2,855 on the transmit words, held 70 ps beyond the reference register's edge
+for flat timing, and some 700 on the receive words into the lanes (512 lane inputs
+``u_lane_N/rx_data[N]`` missed before repair). While scan_mode is 1 every forwarded clock is
+held low, so no receive word changes and no transmit word is sampled; shift.sdc held both to
+the reference edge all the same, tighter than its reason. Release 1.2's shift mode reads
+``constraints/link_bank/shift_words_release_1.2.sdc`` after shift.sdc, which sets their
+minimum delays to the half period of the maximum; the bench checks the forwarded clocks low at
+every scan_clk edge. The shift step now adds 216 cells, none on the words, and the transmit
+words keep about 100 ps of setup to tx_clk_N at SS in the flow (+10.6 ps at sign-off before).
+
+*Padding in hold repair.* With the new shift budgets alone, the route stage's hold repair
+added 2,472 cells on the global routes: 2,035 of them padded 1,176 ends that already met the
+flow's 15 ps margin, which the layout tool does by default for coupling and variation that
+sign-off does not count. The clock and route stages now pad only the ends that miss the margin,
+as the ECO stage did (``HOLD_REPAIR_OPTIONS``, ``tools/tools.mk``): the route stage adds 301
+functional hold cells and the ECO stage 40.
+
 Cells by kind
 -------------
 
@@ -59,90 +79,109 @@ cells).
 
    * - Kind
      - Release 1.1
-     - Release 1.2
+     - Release 1.2, c493b8a
+     - Release 1.2, be9de6f
      - of which in the bank store
    * - hold, functional mode
      - 14,187
      - 3,635
-     - 1,931 (11,146 before)
+     - 2,406
+     - 1,747 (11,146 before)
    * - hold, shift mode
      - 499
      - 3,635
-     - 40
+     - 216
+     - 140
    * - electrical repair and ties
      - 13,890
      - 15,877
-     - 6,272
+     - 16,226
+     - 6,261
    * - setup repair
      - 2,252
      - 797
-     - 10
+     - 273
+     - 6
    * - clock trees, script's clock cells, forwarded clocks
      - 1,100
      - 1,254
+     - 1,249
      - 472
    * - port buffers, scan
      - 900
      - 1,023
-     - 14
+     - 1,023
+     - 13
    * - added in all
      - 32,828
      - 26,221
-     - 8,739
+     - 21,393
+     - 8,639
    * - placed cells of the top
      - 80,351
      - 74,269
+     - 69,441
      -
    * - cell area
      - 12,111.2 um2
      - 11,664.2 um2
+     - 11,340.5 um2
      -
 
-Hold cells by the pin they end on: write data of the memories 7,888 before and 1,825 after,
-scan inputs 3,388 and 682, lane inputs 1,606 and 1,130, register D pins 700 and 531, and the
-transmit words (their output ports and port buffers) some 3,000 after. 3,657 cells of the
-layout are delay cells (HB1xp67 to HB4xp67), all from functional hold repair. The shift-mode
-hold cells grew from 499 to 3,635, 2,855 of them in the retiming strip: the shift step holds
-the transmit words 70 ps longer for flat timing, whose port reference sits 55 ps after the
-layout's, and does it with buffers, since delay cells there broke the words' functional budget.
-That trade takes back much of what the memories and the scan order gave. The electrical repair
-varies with placement: the layouts of the new flow placed 14,698 to 18,208 repair cells at
-placement, against 13,359 in release 1.0.
+Hold cells by the pin they end on, release 1.1, c493b8a and be9de6f: write data of the
+memories 7,888, 1,825 and 1,773; scan inputs 3,388, 682 and 594; lane inputs 1,606, 1,130 and
+none; register D pins 700, 531 and 191; the transmit words (their output ports and port
+buffers) none, some 3,000 and one. be9de6f's are counted by following each hold cell's chain to
+the first pin that is not a hold cell's, both modes together (2,622 cells). 1,986 cells of
+be9de6f's layout are delay cells (HB1xp67 to HB4xp67), 3,657 of c493b8a's, all from functional
+hold repair. On c493b8a the shift-mode hold cells grew from 499 to 3,635, 2,855 of them in the
+retiming strip, held 70 ps longer for flat timing with buffers, since delay cells there broke
+the words' functional budget. By the runs between the two layouts (failures below), the lane
+inputs' hold cells came from the shift step on the receive words and from the route stage's
+padding. The electrical repair varies with placement: the
+layouts of the new flow placed 14,698 to 18,208 repair cells at placement, against 13,359 in
+release 1.0.
 
 Power by part
 -------------
 
 From sign-off's power check on the workload (TT, no glitch power): release 1.2's from the
-recording run on the release layout of commit c493b8a, release 1.1's from its sign-off. Each
-lane counts with the 7.831 mW of its own run and the memories as their typical-only views give
-them, so both totals are estimates.
+recording runs on its layouts of commits c493b8a and be9de6f, release 1.1's from its sign-off.
+Each lane counts with the 7.831 mW of its own run and the memories as their typical-only views
+give them, so all totals are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Release 1.1, mW
-     - Release 1.2, mW
+     - Release 1.2, c493b8a, mW
+     - Release 1.2, be9de6f, mW
    * - clock network of the top
      - 4.81
      - 4.89
+     - 4.86
    * - sequential cells
      - 6.86
      - 6.79
+     - 6.82
    * - combinational cells
      - 9.96
      - 10.50
+     - 9.44
    * - macros (eight lanes, 16 memories)
      - 152.74
+     - 138.02
      - 138.02
    * - total
      - 174.38
      - 160.19
+     - 159.14
 
 The macros' part falls by 14.7 mW with the memories' clock gates, as their view charges
-clock-pin energy on every edge (the 16 memories drew 9.37 mW in this run). The combinational
-part grows by 0.54 mW with the shift-mode hold buffers on the transmit words, which switch in
-functional mode too, more than the hold buffers on the write data gave back.
+clock-pin energy on every edge (the 16 memories drew 9.37 mW in both runs). On c493b8a's
+layout the combinational part grew by 0.54 mW with the shift-mode hold buffers on the
+transmit words, which switch in functional mode too; be9de6f's layout no longer has them.
 
 Timing and clocks
 -----------------
@@ -152,31 +191,40 @@ Timing and clocks
 
    * - Figure
      - Release 1.1
-     - Release 1.2
+     - Release 1.2, c493b8a
+     - Release 1.2, be9de6f
    * - sign-off setup at SS, hold at FF (functional, shift)
      - +96.6 ps, +13.8 ps, +11.3 ps
      - +10.6 ps, +12.6 ps, +12.6 ps
+     - +96.0 ps, +10.5 ps, +10.5 ps
    * - flat timing, setup at SS, hold at FF (functional, shift)
      - +71 ps, +14 ps, +11 ps
      - +5 ps, +13 ps, +13 ps
+     - +71 ps, +12 ps, +12 ps
    * - insertion at SS, clk_ln, clk_fr, clk_q
      - 519.2, 519.9, 537.2 ps
      - 545.2, 537.4, 544.0 ps
+     - 545.3, 536.8, 544.8 ps
    * - insertion at FF
      - 321.7, 332.6, 344.1 ps
      - 341.5, 342.3, 345.2 ps
+     - 341.6, 341.8, 345.4 ps
    * - skew within clk_fr at SS and FF, memories counted
      - 54.3, 35.0 ps
      - 74.7, 45.9 ps
+     - 69.9, 41.3 ps
    * - memories against the top's registers, mean, SS and FF
      - 6.8 and 7.5 ps after
      - 34.4 and 18.8 ps ahead
+     - the same tree; not measured again
    * - worst crossing skew at SS (clk_q to clk_fr, into the memories)
      - 35.4 ps
      - 45.8 ps
+     - 46.3 ps
 
-The clock figures are those of the release run's own checks (``make clock-figures``), all
-inside the 570 and 680 ps targets and the 90 ps skew target.
+The clock figures are those of the own checks (``make clock-figures``) on each layout, all
+inside the 570 and 680 ps targets and the 90 ps skew target. The hold slack at sign-off fell
+by 2.1 ps with the padding gone; the worst end is a data memory's write data pin at FF.
 
 What failed on the way
 ----------------------
@@ -224,7 +272,29 @@ What failed on the way
    * - sign-off with ``--release --record`` together
      - refused (the record must be written in a run of its own); a recording run with the
        checks that give the main figures came first
+   * - the layout tool's repair of nets that switching neighbours disturb, turned off (the
+       goals' attempt 7; sign-off counts no crosstalk)
+     - 72,693 placed cells; the placer kept 13,920 buffers instead of 14,254, and the rest of
+       the difference lay within the spread between placements (functional hold +439, shift
+       hold -1,495). Not kept
+   * - a lower price of area for period in the placer's repair; slack beyond the target given
+       back for area (attempt 8)
+     - the placer's repair still grew the area by 13.8% and 14.1% (13.9%): its first pass
+       repairs slew and load at an overflow of 0.3. Both stopped at the clock step
+   * - power recovery by sizing on the clock step's database (attempt 9)
+     - the tool took it back: 4,293 cells resized for 0.1% of area at a setup loss of 9.6 ps
+   * - the words' shift budgets without the change to hold repair (attempt 10)
+     - 71,658 placed cells: the shift step added 60, but the route stage's hold repair added
+       2,472 (1,425 before), 2,035 of them padding at ends that met the margin
+   * - the words' shift budgets, first as a date-stamped copy of shift.sdc
+     - the copy is made by date: a build on the previous commit in between wrote it again by
+       the old rule, newer than the new file, and one run kept the old budgets; the copy now
+       depends on the release's make file as well
 
-Not met: the cell and area goals (pending rows in ``tb/pending``). Not checked: hold of the
+Not met: the cell and area goals (pending rows in ``tb/pending``), after eleven attempts
+(implementation plan, section Power and area recovery). The electrical repair of long nets
+(16,226 cells, most kept from the placer's repair) is what is left; a copy of the decoder's
+write data register for each group and a floorplan that brings the replay ring and the decoder
+nearer their loads are left for a later release. Not checked: hold of the
 write data in the memories' own model beyond the typical-only view; no equivalence proof for
 the four mutants argued to change no output.

@@ -6,8 +6,107 @@ spent (run record Power and area recovery). Its top is signed off by
 ``signoff/link_bank_r12.toml``, which freezes release 1.1's ports, pins, pin order, outline
 and the M8 and M9 grid, and carries the goals on placed cells, cell area, power and die area.
 
-Release run
------------
+Release run, commit be9de6f
+---------------------------
+
+The layout of commit be9de6f adds the shift budgets of the words and hold repair without
+padding to the first layout (run record Power and area recovery). It was built at 8 threads in
+a fresh clone whose build folder started empty (lane, releases 1.0 and 1.1, release 1.2), with
+the same final DEF as the working build. ``make -j3 -k THREADS=8 SIGNOFF_CORES=6
+SIGNOFF_FLAGS=--release signoff`` ran in that clone from 05:46 UTC, on that build; nothing was
+rebuilt. Sign-off refuses ``--record`` under ``--release``, and a recording run of its own
+takes about as long as the release run on this machine, so the rows of ``link_bank_r12`` in
+``runs/signoff.csv`` at commit be9de6f are still those of the first layout, and the release
+run's record check compares with them. A recording run on the same layout (``--record --only
+placement,routing,slack,power``) renewed the rows afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or check
+     - Run
+     - Verdict and figures
+   * - lane (release 1.0's)
+     - ``signoff run signoff/lane.toml --release``
+     - SIGNOFF PASS, 27 checks
+   * - top, release 1.2
+     - ``signoff run signoff/link_bank_r12.toml --release``
+     - still running when this record was written (07:20 UTC); passed by then: frozen against
+       release 1.1, rtl, gatesim, mutants, power, lvs, placement, with the top's timing,
+       DRC, faults, goals and record to come. Goals must fail under the release bars (the two
+       pending rows), and record is expected to fail (first layout's rows)
+   * - own checks on the top's database
+     - ``make -k checks flat-timing clock-figures`` with release 1.2's netlist and parasitics
+     - all pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - flat timing, both modes, SS and FF, eight lane copies with their parasitics
+     - setup +71 ps (functional, SS), hold +12 ps (functional and shift, FF); shift setup
+       2.789 ns
+   * - clock figures at SS, lane flops included
+     - clk_ln 545.3 ps, clk_fr 536.8 ps, clk_q 544.8 ps; skew 69.9 ps within, 46.3 ps between
+   * - clock figures at FF
+     - 341.6, 341.8, 345.4 ps; skew 41.3 ps within, 23.5 ps between
+   * - scan shift, routed netlists
+     - 8 top chains and the lane's, 45,193 flops in all
+   * - four-state reset, release 1.2's RTL
+     - outputs known 16 cycles after each release, the rst_q_n pulse counted
+   * - SLVT share
+     - top's own cells 1.8% (1,232 of 69,441)
+   * - read latency on the routed netlists, deskew range ends included
+     - 35,000 ps, spread 0, 180 reads
+
+The figures below are from the flow, the own checks and the sign-off runs on the layout of
+be9de6f: slack from the first recording run's timing (``--only`` with layout, slack, power and
+the constraint checks, stopped during its audits, after slack, electrical, power and grid had
+passed), cell area from the sign-off placement survey, power by part from the power check's
+instance and clock-group files of the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of be9de6f
+     - Layout of c493b8a
+   * - placed cells, goal at most 64,000
+     - 69,441, not met (pending row)
+     - 74,269, not met
+   * - cell area, goal at most 11,000 um2
+     - 11,340.5 um2, not met (pending row)
+     - 11,664.2 um2, not met
+   * - power on the workload, goal at most 172.5 mW
+     - 159.14 mW (estimate), met
+     - 160.19 mW (estimate), met
+   * - die area of release 1.0
+     - 157,697 um2, met
+     - 157,697 um2, met
+   * - sign-off setup at SS, hold at FF
+     - +96.0 ps (tx_data_1[18]), +10.5 ps (u_data_1_0 wd_in[248], both modes)
+     - +10.6 ps, +12.6 ps
+   * - flat timing: setup at SS, hold at FF (functional and shift)
+     - +71 ps, +12 ps
+     - +5 ps, +13 ps
+   * - clock insertion at SS, clk_ln, clk_fr, clk_q
+     - 545.3, 536.8, 544.8 ps
+     - 545.2, 537.4, 544.0 ps
+   * - skew within a clock, between clocks, SS and FF
+     - 69.9 and 46.3 ps; 41.3 and 23.5 ps
+     - 74.7 and 45.8 ps; 45.9 and 23.6 ps
+
+Other runs on the layout of be9de6f: ``make THREADS=8 handoff`` in the fresh clone built
+release 1.2's views and passed the view checks; its manifest names commit be9de6f and a clean
+work tree (``excerpts/handoff_be9de6f.txt``). ``make release-hashes`` in the same clone, whose
+flow changed setup.tcl, clock.tcl and route.tcl, rebuilt releases 1.0 and 1.1 with the
+signed-off hashes (``excerpts/release_hashes_be9de6f.txt``). CI from a fresh clone of be9de6f
+with an empty HOME on 4 threads, beside a sign-off run: 10 passed, 0 failed in 947 s
+(``excerpts/ci_be9de6f.txt``). The routed top is ``link_bank_r12.png``.
+
+First release run, commit c493b8a
+---------------------------------
 
 ``make -j3 -k THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release signoff`` ran from a fresh clone
 of commit c493b8a from 21:25 UTC, on the build folder of a clean checkout of commit
@@ -62,8 +161,8 @@ recording run of their own on the same layout (bench, placement, power, slack, s
 routing, commit c493b8a: power 160.19 mW, setup +10.6 ps, hold +12.6 ps, 11,664.2 um2), and
 committed after the release run had started from the commit before them.
 
-Goals
------
+Goals of the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +183,8 @@ Goals
      - 157,697 um2, met
      - 157,697 um2
 
-Other runs
-----------
+Other runs on the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` in the same clean clone built release 1.2's views (top Liberty at SS, TT and
 FF, LEF, netlist, SPEF, SDC by mode, GDS) and passed the view checks (LIBERTY VIEWS PASS and LEF

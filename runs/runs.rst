@@ -148,6 +148,24 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 0
      - 157,697 um2 die, frozen check against release 1.1 passing
+   * - `power_area_recovery`_
+     - top, release 1.2, commit be9de6f
+     - routed, fresh clone from an empty build folder; sign-off timing of a recording run
+     - +96.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 11,340.5 um2 own cells, 69,441 placed, 159.1 mW (estimate)
+   * - `release_1.2`_
+     - both levels, commit be9de6f, fresh clone, release bars
+     - lane SIGNOFF PASS, own checks pass, top still running when recorded
+     - +96.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - handoff views, release hashes and CI pass on be9de6f
 
 .. _closure: closure.rst
 .. _release_1.0: release_1.0.rst

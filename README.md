@@ -16,24 +16,25 @@ placed eight times, and the `link_bank` top with its 16 SRAM macros.
 **Release 1.2** lays out release 1.1's function again and gives back cells that closure spent
 (implementation plan, section Power and area recovery; run record `runs/power_area_recovery.rst`).
 The memories get a clock tree of their own, led 40 ps ahead of the registers that write them;
-hold repair may use the kit's delay cells; scan chains pass the flops of one clock gate before
-the next; and each SRAM wrapper gates its macro's clock with the chip enable, since the
-memories' view charges the clock pin's energy on every edge (RTL patch `release_1.2/`). The
-lane, outline, ports, pins and pin order are release 1.1's, so the top is a drop-in
-replacement. Functional hold cells fell from 14,187 to 3,635 and the added cells from 32,828
-to 26,221; the shift-mode hold of the transmit words took back 2,855.
-The goals on placed cells (64,000) and cell area (11,000 um2) are not met: 74,269 cells and
-11,664.2 um2, held by the electrical repair of long nets, which the attempts of the plan did not
-reduce; both are pending rows.
+hold repair may use the kit's delay cells, and pads only the ends that miss the flow's 15 ps
+margin; scan chains pass the flops of one clock gate before the next; the receive and
+transmit words keep no hold budget in shift mode, where every forwarded clock is held low
+(`constraints/link_bank/shift_words_release_1.2.sdc`); and each SRAM wrapper gates its macro's
+clock with the chip enable, since the memories' view charges the clock pin's energy on every
+edge (RTL patch `release_1.2/`). The lane, outline, ports, pins and pin order are release
+1.1's, so the top is a drop-in replacement. The layout of commit be9de6f adds 21,393 cells
+(32,828 in release 1.1): functional hold cells 2,406 (14,187), shift-mode hold cells 216 (499).
+The goals on placed cells (64,000) and cell area (11,000 um2) are not met: 69,441 cells and
+11,340.5 um2, held by the electrical repair of long nets (16,226 cells, 1,516.5 um2), which eleven
+attempts did not reduce; both are pending rows.
 
-**Release 1.2 is not signed off.** Its release run from a fresh clone of commit c493b8a
-(`runs/release_1.2.rst`) gave SIGNOFF PASS at the lane under the release bars (27 checks),
-every own check passing on the top (flat timing +5 ps setup and +13 ps hold, clock figures,
-scan shift, four-state reset, SLVT share, routed-netlist latency), and SIGNOFF FAIL at the top
-with 30 checks passed and two failed: goals (the pending cell and area rows) and record, whose
-rows for the new configuration were written by a recording run and committed after that commit.
-An earlier run on commit cfd1b55 was stopped when flat timing found the transmit
-words 39.7 ps short (`runs/excerpts/release_run_cfd1b55.txt`).
+**Release 1.2 is not signed off.** Its goals on cells and area are pending rows, which the
+release bars count as open. The release run of commit be9de6f (`runs/release_1.2.rst`), from a
+fresh clone built from an empty build folder, gave SIGNOFF PASS at the lane (27 checks) and
+every own check passing on the top (flat timing +71 ps setup and +12 ps hold, clock figures,
+scan shift, four-state reset, SLVT share, routed-netlist latency); the top's sign-off was still
+running when this was written. The first release run, of commit c493b8a, gave SIGNOFF FAIL at
+the top with 30 checks passed, failing only goals and record.
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
 ECO on release 1.0's routed top (`runs/eco_fault_injection.rst`) and stays signed off as
@@ -52,28 +53,31 @@ planned 38,000 (the size check passes); power and memory timing rest on typical-
 RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded clocks (commit
 58eeeec); release 1.1 changes it only through `eco/`, release 1.2 through `release_1.2/` on top.
 
-Figures of release 1.2 come from the release run of commit c493b8a and its own checks
-unless a row names another. Release 1.1's figures are those of its sign-off at d3a6c04.
+Figures of release 1.2 come from its layout of commit be9de6f (a fresh clone's build, the
+same final DEF as the working build), the recording run of its sign-off, the release run of
+commit be9de6f and the own checks, unless a row names another. Release 1.1's figures are
+those of its sign-off at d3a6c04.
 
 | Target | Limit | Release 1.2 | Release 1.1 (d3a6c04) | Run |
 |---|---|---|---|---|
-| Placed cells of the top | at most 64,000 (goal) | 74,269, not met (pending) | 80,351 | `make r12-added-cells`, sign-off `goals` |
-| Cell area of the top | at most 11,000 um2 (goal) | 11,664.2 um2, not met (pending) | 12,111.2 um2 | sign-off `placement` |
-| Power on the workload | at most 172.5 mW (goal) | 160.2 mW (estimate; memories 9.4 mW against 23.7) | 174.4 mW (estimate) | sign-off `power` (recording run) |
-| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +10.6 ps, +12.6 ps | +96.6 ps, +11.3 ps | top sign-off `slack` |
-| Hold cells added, functional and shift | none | 3,635 and 3,635 | 14,187 and 499 | `make r12-added-cells` |
+| Placed cells of the top | at most 64,000 (goal) | 69,441, not met (pending; 74,269 at c493b8a) | 80,351 | `make r12-added-cells`, sign-off `goals` |
+| Cell area of the top | at most 11,000 um2 (goal) | 11,340.5 um2, not met (pending; 11,664.2 at c493b8a) | 12,111.2 um2 | sign-off `placement` |
+| Power on the workload | at most 172.5 mW (goal) | 159.14 mW (estimate; memories 9.4 mW against 23.7) | 174.4 mW (estimate) | sign-off `power` (recording run) |
+| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +96.0 ps, +10.5 ps | +96.6 ps, +11.3 ps | top sign-off `slack` (recording run) |
+| Hold cells added, functional and shift | none | 2,406 and 216 | 14,187 and 499 | `make r12-added-cells` |
 | Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
-| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | SIGNOFF FAIL: 30 passed; goals (pending) and record failed (c493b8a) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
-| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass | - | sign-off `frozen` |
-| Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 545.2, 537.4, 544.0 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
-| Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 74.7 ps, 45.8 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
-| Flat timing, both modes, SS and FF | 0 ps | setup +5 ps, hold +13 ps (both modes) | setup +71 ps, hold +11 ps | `make flat-timing` |
-| Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 1.7% of the top's own cells | pass, pass, 1.3% | own checks |
-| Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (clean checkout of 98bb58b, release clone of c493b8a) | - | `make release-hashes` |
-| CI | passes, about 20 minutes | 10 passed, 0 failed, 599 s (4 threads, 98bb58b) | 10 passed, 522 s | `make ci` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run of be9de6f) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (release run of be9de6f) | SIGNOFF PASS, 27 checks | lane sign-off |
+| Top: sign-off | SIGNOFF PASS | release run of be9de6f still running at this commit; c493b8a: SIGNOFF FAIL, 30 passed, goals (pending) and record failed | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
+| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (release run of be9de6f) | - | sign-off `frozen` |
+| Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 545.3, 536.8, 544.8 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
+| Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 69.9 ps, 46.3 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
+| Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +12 ps (both modes) | setup +71 ps, hold +11 ps | `make flat-timing` |
+| Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 1.8% of the top's own cells (1,232 of 69,441) | pass, pass, 1.3% | own checks |
+| Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (fresh clone of be9de6f, empty build folder) | - | `make release-hashes` |
+| Hand-off views | view checks pass | pass, manifest of be9de6f, clean work tree | pass | `make handoff` |
+| CI | passes, about 20 minutes | 10 passed, 0 failed, 947 s (4 threads beside a sign-off run, be9de6f) | 10 passed, 522 s | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing and power views.
 
