@@ -777,6 +777,13 @@ now timed at ``tx_clk_N`` and meet it on every lane (`Port budgets`_).
    * - hold margin
      - +11.5 ps at FF in sign-off (shift, ``rst_q_n``), +13.9 ps in functional mode
      - Met.
+   * - hold margin, release 1.2
+     - +10.5 ps at FF in sign-off, both modes, at a data memory's write data pin; flat timing
+       +12 ps
+     - Met. Hold repair no longer pads ends that meet the flow's 15 ps margin.
+   * - cell and area goals, release 1.2
+     - 69,441 placed cells against 64,000, 11,340.5 um2 against 11,000 (layout of be9de6f)
+     - Open (pending rows); the electrical repair of long nets holds both.
    * - shift-mode clock skew
      - 401 ps against 500 ps at SS
      - Met.
