@@ -17,8 +17,14 @@ SIGNOFF_FLAGS=--release signoff`` ran in that clone from 05:46 UTC, on that buil
 rebuilt. Sign-off refuses ``--record`` under ``--release``, and a recording run of its own
 takes about as long as the release run on this machine, so the rows of ``link_bank_r12`` in
 ``runs/signoff.csv`` at commit be9de6f are still those of the first layout, and the release
-run's record check compares with them. A recording run on the same layout (``--record --only
-placement,routing,slack,power``) renewed the rows afterwards.
+run's record check compares with them. A recording run on the working build of the same
+layout (``--record --only placement,routing,slack,power``, 06:47 to 08:20 UTC,
+``excerpts/record_run_be9de6f.txt``) passed its four checks and gave cell area 11,340.5 um2,
+setup +96.0 ps, hold +10.5 ps and wire length 1.796 m, but power 96.49 mW: that build folder
+held no lane sign-off report, so the lanes' 62.65 mW were left out. Its rows were therefore
+not committed, and ``runs/signoff.csv`` still holds the first layout's rows for
+``link_bank_r12``. Renewing them needs a recording run in the release clone, where the lane's
+report stands; it was not run.
 
 .. list-table::
    :header-rows: 1
@@ -61,10 +67,9 @@ placement,routing,slack,power``) renewed the rows afterwards.
      - 35,000 ps, spread 0, 180 reads
 
 The figures below are from the flow, the own checks and the sign-off runs on the layout of
-be9de6f: slack from the first recording run's timing (``--only`` with layout, slack, power and
-the constraint checks, stopped during its audits, after slack, electrical, power and grid had
-passed), cell area from the sign-off placement survey, power by part from the power check's
-instance and clock-group files of the release run.
+be9de6f: slack and cell area from the recording run's figures (confirmed by the release run's
+slack check), power by part from the power check's instance and clock-group files of the
+release run, with the lanes at their 7.831 mW each.
 
 .. list-table::
    :header-rows: 1
