@@ -37,10 +37,14 @@ report stands; it was not run.
      - SIGNOFF PASS, 27 checks
    * - top, release 1.2
      - ``signoff run signoff/link_bank_r12.toml --release``
-     - still running when this record was written (07:20 UTC); passed by then: frozen against
-       release 1.1, rtl, gatesim, mutants, power, lvs, placement, with the top's timing,
-       DRC, faults, goals and record to come. Goals must fail under the release bars (the two
-       pending rows), and record is expected to fail (first layout's rows)
+     - SIGNOFF FAIL at 09:36 UTC, 30 checks passed (frozen against release 1.1, equiv, rtl,
+       gatesim, mutants, coverage, faults 6 of 6, lvs, drc, ir, power 159.14 mW, slack +96.0
+       and +10.5 ps, clocks, sdc, constrained, exceptions and the rest); failed: goals
+       (placed cells 69,441 and cell area 11,341 um2, the two pending rows, which the release
+       bars count as open) and record (the first layout's rows: cell area and setup slack
+       differ, and three figures that this version of sign-off adds, timed_endpoints,
+       exceptions and excepted_endpoints, have no row); excerpt
+       ``excerpts/release_run_be9de6f.txt``
    * - own checks on the top's database
      - ``make -k checks flat-timing clock-figures`` with release 1.2's netlist and parasitics
      - all pass

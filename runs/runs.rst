@@ -159,7 +159,7 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 11,340.5 um2 own cells, 69,441 placed, 159.1 mW (estimate)
    * - `release_1.2`_
      - both levels, commit be9de6f, fresh clone, release bars
-     - lane SIGNOFF PASS, own checks pass, top still running when recorded
+     - lane SIGNOFF PASS, own checks pass, top SIGNOFF FAIL on goals and record only
      - +96.0
      - 0
      - +10.5

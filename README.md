@@ -30,11 +30,13 @@ attempts did not reduce; both are pending rows.
 
 **Release 1.2 is not signed off.** Its goals on cells and area are pending rows, which the
 release bars count as open. The release run of commit be9de6f (`runs/release_1.2.rst`), from a
-fresh clone built from an empty build folder, gave SIGNOFF PASS at the lane (27 checks) and
-every own check passing on the top (flat timing +71 ps setup and +12 ps hold, clock figures,
-scan shift, four-state reset, SLVT share, routed-netlist latency); the top's sign-off was still
-running when this was written. The first release run, of commit c493b8a, gave SIGNOFF FAIL at
-the top with 30 checks passed, failing only goals and record.
+fresh clone built from an empty build folder, gave SIGNOFF PASS at the lane (27 checks), every
+own check passing on the top (flat timing +71 ps setup and +12 ps hold, clock figures, scan
+shift, four-state reset, SLVT share, routed-netlist latency), and SIGNOFF FAIL at the top with
+30 checks passed and two failed: goals (the pending rows) and record, since `runs/signoff.csv`
+still holds the first layout's rows (a recording run on the working build left the lanes out
+of power, so its rows were not committed). The first release run, of commit c493b8a, failed
+the same two.
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
 ECO on release 1.0's routed top (`runs/eco_fault_injection.rst`) and stays signed off as
@@ -69,7 +71,7 @@ those of its sign-off at d3a6c04.
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run of be9de6f) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
 | Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (release run of be9de6f) | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | release run of be9de6f still running at this commit; c493b8a: SIGNOFF FAIL, 30 passed, goals (pending) and record failed | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
+| Top: sign-off | SIGNOFF PASS | SIGNOFF FAIL: 30 passed; goals (pending) and record failed (be9de6f; c493b8a the same) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
 | Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (release run of be9de6f) | - | sign-off `frozen` |
 | Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 545.3, 536.8, 544.8 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
 | Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 69.9 ps, 46.3 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
