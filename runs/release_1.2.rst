@@ -23,8 +23,8 @@ layout (``--record --only placement,routing,slack,power``, 06:47 to 08:20 UTC,
 setup +96.0 ps, hold +10.5 ps and wire length 1.796 m, but power 96.49 mW: that build folder
 held no lane sign-off report, so the lanes' 62.65 mW were left out. Its rows were therefore
 not committed, and ``runs/signoff.csv`` still holds the first layout's rows for
-``link_bank_r12``. Renewing them needs a recording run in the release clone, where the lane's
-report stands; it was not run.
+``link_bank_r12``. A recording run in the release clone, where the lane's report stands, then
+renewed them (below).
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +105,17 @@ release run, with the lanes at their 7.831 mW each.
    * - skew within a clock, between clocks, SS and FF
      - 69.9 and 46.3 ps; 41.3 and 23.5 ps
      - 74.7 and 45.8 ps; 45.9 and 23.6 ps
+
+Recording run of the layout of be9de6f. In the same fresh clone of be9de6f, whose build folder
+holds the lane's sign-off report, ``signoff run signoff/link_bank_r12.toml --record --only
+bench,size,placement,routing,slack,power,constrained,exceptions -j 6`` ran from 10:16 to
+13:01 UTC on the next day: eight checks passed, and it wrote 15 figures to ``runs/signoff.csv``
+(``excerpts/record_run_be9de6f_release_clone.txt``): cell area 11,340.5 um2, power 159.141 mW
+with the lanes, setup +96.0 ps, hold +10.5 ps, wire length 1.796 m, timed endpoints 92,085,
+5 exceptions and no excepted endpoint, each equal to the release run's figure. The file at
+the commit after be9de6f's records holds these rows. No release run has been made from a commit
+that holds them, so the record check has not yet been seen to pass under the release bars; the
+goals would still fail there as pending rows.
 
 Other runs on the layout of be9de6f: ``make THREADS=8 handoff`` in the fresh clone built
 release 1.2's views and passed the view checks; its manifest names commit be9de6f and a clean

@@ -166,6 +166,15 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 0
      - handoff views, release hashes and CI pass on be9de6f
+   * - `release_1.2`_
+     - top, layout of be9de6f, recording run in the release clone
+     - 8 checks pass; 15 figures written to runs/signoff.csv, each equal to the release run's
+     - +96.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 159.14 mW with the lanes (estimate), 11,340.5 um2
 
 .. _closure: closure.rst
 .. _release_1.0: release_1.0.rst

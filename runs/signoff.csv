@@ -45,12 +45,15 @@ link_bank_eco,wire_length_um,1.8074e+06
 link_bank_r12,bench_read_latency_max_ps,35000
 link_bank_r12,bench_read_latency_spread_ps,0
 link_bank_r12,bench_upstream_lines_per_kframe,1750
-link_bank_r12,cell_area_um2,11664.2
+link_bank_r12,cell_area_um2,11340.5
 link_bank_r12,core_area_um2,154077
 link_bank_r12,die_area_um2,157697
-link_bank_r12,hold_slack_ns,0.012632
+link_bank_r12,excepted_endpoints,0
+link_bank_r12,exceptions,5
+link_bank_r12,hold_slack_ns,0.010498
 link_bank_r12,period_ns,1
-link_bank_r12,power_mw,160.189
-link_bank_r12,setup_slack_ns,0.010631
+link_bank_r12,power_mw,159.141
+link_bank_r12,setup_slack_ns,0.095963
 link_bank_r12,synth_cells,48866
-link_bank_r12,wire_length_um,1.80031e+06
+link_bank_r12,timed_endpoints,92085
+link_bank_r12,wire_length_um,1.79551e+06

@@ -34,9 +34,11 @@ fresh clone built from an empty build folder, gave SIGNOFF PASS at the lane (27 
 own check passing on the top (flat timing +71 ps setup and +12 ps hold, clock figures, scan
 shift, four-state reset, SLVT share, routed-netlist latency), and SIGNOFF FAIL at the top with
 30 checks passed and two failed: goals (the pending rows) and record, since `runs/signoff.csv`
-still holds the first layout's rows (a recording run on the working build left the lanes out
-of power, so its rows were not committed). The first release run, of commit c493b8a, failed
-the same two.
+then held the first layout's rows. A recording run in that clone (`--record --only
+bench,size,placement,routing,slack,power,constrained,exceptions`) has since written the 15 main
+figures of the layout of be9de6f, equal to the release run's, and `runs/signoff.csv` holds them;
+no release run has been made from the commit that holds them. The first release run, of commit
+c493b8a, failed the same two.
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
 ECO on release 1.0's routed top (`runs/eco_fault_injection.rst`) and stays signed off as
