@@ -903,7 +903,9 @@ Expected totals against the goals
 
 The expected column was written before the first release layout. The cell and area goals stay
 open after the attempts below, with the electrical repair of long nets as the limit: 16,226
-cells and 1,516.5 um2 of the 21,393 cells and 2,050.2 um2 that the layout adds.
+cells and 1,516.5 um2 of the 21,393 cells and 2,050.2 um2 that the layout adds. Attempts 12 and
+13 ran the whole flow to the final database from a working copy at 8 threads and were not
+committed as a layout; their figures name no commit and were not signed off.
 
 Attempts
 ~~~~~~~~
@@ -957,3 +959,20 @@ Attempts
      - as 10, with hold repair padding only the ends that miss the margin (section Padding in
        hold repair)
      - the layout of release 1.2: 69,441 placed cells, added cell area 2,050.2 um2
+   * - 12
+     - as 11, with signal wires estimated at 20.0 ohm/um before global routing instead of the
+       platform's 32.3 (that of the lower layers); the routed nets of 50 to 150 um on
+       be9de6f's layout have 19.7 ohm/um and 0.1738 fF/um (M6 35%, M4 21%, M5 15%, M7 12%),
+       their capacitance as estimated
+     - 68,029 placed cells and some 11,055 um2 (the layout tool's figure): the placer's
+       buffers fell from 15,687 to 13,432, but setup repair after the tree rose from 273 to
+       2,491 cells, 1,592 of them on the transmit words between the lanes and the retiming
+       registers; extracted setup +81.3 ps, hold +14.9 ps. Both goals still missed; not landed
+   * - 13
+     - as 12, with a scan enable tree: the placer's 774 buffers and inverters on scan_en
+       (chains some 21 levels deep to 16,205 enable pins) give way to 128 BUFx12f, one for
+       each part of at most 128 pins, the parts split in halves along the longer side
+     - 68,036 placed cells and some 11,139 um2: the tree saved some 600 cells at placement,
+       but functional hold cells rose from 2,408 to 2,908 and the route stage's electrical
+       repair from 391 to 928, within the spread between placements; extracted setup
+       +97.9 ps, hold +14.9 ps. Not landed

@@ -291,8 +291,31 @@ What failed on the way
        the old rule, newer than the new file, and one run kept the old budgets; the copy now
        depends on the release's make file as well
 
-Not met: the cell and area goals (pending rows in ``tb/pending``), after eleven attempts
-(implementation plan, section Power and area recovery). The electrical repair of long nets
+Two later attempts ran the whole flow from a working copy of be9de6f at 8 threads and were
+not committed as a layout (implementation plan, attempts 12 and 13; their figures name no
+commit and were not signed off):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Attempt
+     - Outcome and cause
+   * - signal wires estimated at 20.0 ohm/um before global routing (routed nets of 50 to
+       150 um on be9de6f's layout: 19.7 ohm/um on M2 to M7; the platform's 32.3 is that of
+       the lower layers)
+     - 68,029 placed cells, some 11,055 um2: the placer kept 2,255 fewer buffers, but the
+       transmit words between the lanes and the retiming registers then took 1,592 setup
+       repair cells after the tree; the goals are still missed
+   * - as above, with a scan enable tree of 128 BUFx12f in place of the placer's 774 buffers
+       and inverters on scan_en (chains some 21 levels deep)
+     - 68,036 placed cells, some 11,139 um2: some 600 fewer cells at placement, given back by
+       500 more functional hold cells and 537 more route-stage repair cells, within the spread
+       between placements
+
+Not met: the cell and area goals (pending rows in ``tb/pending``), after eleven attempts on
+committed layouts and two on working copies (implementation plan, section Power and area
+recovery). The electrical repair of long nets
 (16,226 cells, most kept from the placer's repair) is what is left; a copy of the decoder's
 write data register for each group and a floorplan that brings the replay ring and the decoder
 nearer their loads are left for a later release. Not checked: hold of the
