@@ -116,6 +116,9 @@ with the lanes, setup +96.0 ps, hold +10.5 ps, wire length 1.796 m, timed endpoi
 the commit after be9de6f's records holds these rows. No release run has been made from a commit
 that holds them, so the record check has not yet been seen to pass under the release bars; the
 goals would still fail there as pending rows.
+CI from a fresh clone of commit f8a9733 (these rows and the attempts' records on top of
+be9de6f's layout) with an empty HOME on 4 threads: 10 passed, 0 failed in 995 s
+(``excerpts/ci_f8a9733.txt``).
 
 Other runs on the layout of be9de6f: ``make THREADS=8 handoff`` in the fresh clone built
 release 1.2's views and passed the view checks; its manifest names commit be9de6f and a clean

@@ -81,7 +81,7 @@ those of its sign-off at d3a6c04.
 | Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 1.8% of the top's own cells (1,232 of 69,441) | pass, pass, 1.3% | own checks |
 | Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (fresh clone of be9de6f, empty build folder) | - | `make release-hashes` |
 | Hand-off views | view checks pass | pass, manifest of be9de6f, clean work tree | pass | `make handoff` |
-| CI | passes, about 20 minutes | 10 passed, 0 failed, 947 s (4 threads beside a sign-off run, be9de6f) | 10 passed, 522 s | `make ci` |
+| CI | passes, about 20 minutes | 10 passed, 0 failed, 995 s (4 threads, fresh clone of f8a9733; 947 s at be9de6f) | 10 passed, 522 s | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing and power views.
 
