@@ -444,7 +444,7 @@ top_cts_environment = $(top_backend_environment) SDC_FILE=$(TOP_FLOW_SDC) PORT_B
     CLOCK_SOURCE_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_MUX_CELL=AO22x2_ASAP7_75t_SL \
     CLOCK_MAX_SKEW=40 CLOCK_CLUSTER_SIZE=30 CLOCK_GATE_REACH=50 SETUP_MARGIN=30 HOLD_MARGIN=15 \
     FORWARD_PORT_BUFFER=BUFx6f_ASAP7_75t_SL FORWARD_TRUNK_STEP=90 FORWARD_MARGIN=20
-TOP_CLOCK_SCRIPTS = flow/link_bank/clock_report.tcl flow/link_bank/forward.tcl
+TOP_CLOCK_SCRIPTS = flow/link_bank/clock_report.tcl flow/link_bank/forward.tcl flow/link_bank/unbuffer.tcl
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(TOP_FLOW_SDC) $(TOP_LANE_LIB_SS) $(TOP_LANE_LIB_FF) flow/link_bank/clock.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
 	$(call content_stamp,$(top_cts_environment))

@@ -16,18 +16,30 @@ R12_HOLD_CELLS = HOLD_DELAY_CELLS="HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L"
 # flow's 15 ps hold margin, as the ECO stage does (tools/tools.mk).
 R12_HOLD_REPAIR = HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
 
+# Signal wires are estimated before global routing at what routed nets of 50 to 150 um show
+# on release 1.2's first layout (be9de6f): 19.7 ohm/um and 0.1738 fF/um over M2 to M7, M6
+# the most used. The platform's 32.3 ohm/um is that of the lower layers alone, and made the
+# placer buffer long nets for a resistance that routing does not give them. In ohm/um and fF/um.
+R12_SIGNAL_WIRE_RC ?= 20.0 0.1733
 r12_paths = BUILD_DIR=$(R12_BUILD) REPORT_DIR=$(R12_BUILD)/reports
 # The pins of release 1.1, from its signed-off DEF (flow/link_bank/pin_file.py).
 R12_PINS = flow/link_bank/pins_release_1.1.tcl
 r12_environment = $(top_environment) $(r12_paths) $(R12_SCAN) PIN_FILE=$(R12_PINS)
-r12_cts_environment = $(top_cts_environment) $(r12_paths) $(R12_MEMORY_CLOCK) $(R12_HOLD_CELLS) $(R12_HOLD_REPAIR)
+r12_wire_environment = SIGNAL_WIRE_RC="$(R12_SIGNAL_WIRE_RC)"
+# The placer's and the clock step's repair buffers on paths with at least 600 ps of setup slack
+# at SS come out again, and repair_design buffers only what the slew and load limits then
+# need (flow/link_bank/unbuffer.tcl). 600 ps is 60% of clk_ln's period and 30% of clk_fr's,
+# twenty times the flow's setup margin; a path that later needs a buffer back gets it from the
+# setup repair of the next step.
+R12_UNBUFFER ?= UNBUFFER_SLACK=600
+r12_cts_environment = $(top_cts_environment) $(r12_paths) $(r12_wire_environment) $(R12_UNBUFFER) $(R12_MEMORY_CLOCK) $(R12_HOLD_CELLS) $(R12_HOLD_REPAIR)
 # The shift step repairs with buffers alone. On the transmit words its cells must fit the
 # functional setup window to tx_clk as well, and a delay cell is some three times slower at SS
 # than at FF, a buffer 1.6 times: three delay cells that held a word in shift mode took 334 ps
 # at SS and left it 39.7 ps short of its functional budget.
-r12_shift_environment = $(top_shift_environment) $(r12_paths) SDC_FILE=$(R12_SHIFT_SDC) SHIFT_HOLD_KEEP=1
-r12_route_environment = $(top_route_environment) $(r12_paths) $(R12_HOLD_CELLS) $(R12_HOLD_REPAIR)
-r12_eco_environment = $(top_eco_environment) $(r12_paths) $(R12_HOLD_CELLS)
+r12_shift_environment = $(top_shift_environment) $(r12_paths) $(r12_wire_environment) SDC_FILE=$(R12_SHIFT_SDC) SHIFT_HOLD_KEEP=1
+r12_route_environment = $(top_route_environment) $(r12_paths) $(r12_wire_environment) $(R12_UNBUFFER) $(R12_HOLD_CELLS) $(R12_HOLD_REPAIR)
+r12_eco_environment = $(top_eco_environment) $(r12_paths) $(r12_wire_environment) $(R12_HOLD_CELLS)
 r12_finish_environment = $(top_finish_environment) $(r12_paths)
 
 # sources: release 1.1's patched copy with the patches of release 1.2 on top
@@ -93,11 +105,11 @@ $(R12_BUILD)/power.odb: $(R12_BUILD)/power.stamp
 	@echo "release 1.2: power grid"
 	@$(r12_environment) $(call run_layout,flow/link_bank/power.tcl,$(R12_BUILD)/power.log)
 
-$(R12_BUILD)/place.stamp: $(R12_BUILD)/power.odb flow/link_bank/place.tcl flow/common/units.tcl $(TOP_COMMON) FORCE
-	$(call content_stamp,$(r12_environment))
+$(R12_BUILD)/place.stamp: $(R12_BUILD)/power.odb flow/link_bank/place.tcl flow/link_bank/unbuffer.tcl flow/common/units.tcl $(TOP_COMMON) FORCE
+	$(call content_stamp,$(r12_environment) $(r12_wire_environment) $(R12_UNBUFFER))
 $(R12_BUILD)/place.odb: $(R12_BUILD)/place.stamp
 	@echo "release 1.2: placement"
-	@$(r12_environment) PLACE_STOP=none $(call run_layout,flow/link_bank/place.tcl,$(R12_BUILD)/place.log)
+	@$(r12_environment) $(r12_wire_environment) $(R12_UNBUFFER) PLACE_STOP=none $(call run_layout,flow/link_bank/place.tcl,$(R12_BUILD)/place.log)
 	@$(call check_layout_log,$(R12_BUILD)/place.log)
 
 $(R12_BUILD)/cts.stamp: $(R12_BUILD)/place.odb $(TOP_FLOW_SDC) $(TOP_LANE_LIB_SS) $(TOP_LANE_LIB_FF) flow/link_bank/clock.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE

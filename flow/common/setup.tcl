@@ -21,6 +21,12 @@ proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
     set_dont_use $::env(DONT_USE_CELLS)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    # Signal wires may be estimated by what routed wires of the same kind show (ohm/um and
+    # fF/um); the platform's figure is that of the lower layers.
+    if {[info exists ::env(SIGNAL_WIRE_RC)]} {
+        lassign $::env(SIGNAL_WIRE_RC) resistance capacitance
+        set_wire_rc -signal -resistance [expr {$resistance / 1000.0}] -capacitance $capacitance
+    }
 }
 
 proc read_stage {stage} {

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/link_bank/clock_report.tcl
+source flow/link_bank/unbuffer.tcl
 
 read_stage place
 
@@ -621,6 +622,9 @@ report_stage_timing cts_tree
 # setup at the slow corner, hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Setup repair after the tree also buffers nets on paths that met with room to spare; where the
+# flow asks, those come out again (flow/link_bank/unbuffer.tcl).
+remove_slack_buffers clock
 # The kit's delay cells fall under the fractional-drive pattern of the cells to avoid, which
 # keeps weak cells off crowded pins. One of them takes the place of several buffers in hold
 # repair, so they may serve there.

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/units.tcl
+source flow/link_bank/unbuffer.tcl
 
 read_stage power
 
@@ -75,6 +76,11 @@ foreach name {clk_ln scan_clk} {
 }
 
 estimate_parasitics -placement
+# Timing-driven global placement keeps the buffers of its passes on rough placements, most of
+# them on paths with far more slack at the final placement than any later step needs; where the
+# flow asks, they come out and the nets are repaired for their limits (flow/link_bank/unbuffer.tcl).
+# The repair_design below then finds nothing left; it is the plain repair of releases 1.0 and 1.1.
+remove_slack_buffers placement
 repair_design
 detailed_placement
 improve_placement

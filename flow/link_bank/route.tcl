@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/link_bank/clock_report.tcl
 source flow/link_bank/route_areas.tcl
+source flow/link_bank/unbuffer.tcl
 
 set ::clock_tree_built 1
 read_stage shift_hold
@@ -21,6 +22,8 @@ report_timing_as_is groute
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# as after the tree (flow/link_bank/unbuffer.tcl)
+remove_slack_buffers route -global_routing
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
     unset_dont_use $::env(HOLD_DELAY_CELLS)
 }
