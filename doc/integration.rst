@@ -719,10 +719,10 @@ patterns or fault coverage have been produced.
 Power
 -----
 
-Release 1.2 draws 159.14 mW on the same workload (an estimate): its memories' clocks run only
-in the cycles that access them, which takes the macros from 152.7 to 138.0 mW, and the top's
-own cells draw 21.1 mW (clock 4.86, sequential 6.82, combinational 9.44). The table below
-is release 1.1's.
+Release 1.2 draws 158.50 mW on the same workload (an estimate; recording run of its layout of
+commit 349f098): its memories' clocks run only in the cycles that access them, which takes the
+macros from 152.7 to 138.0 mW, and the top's own cells draw 20.5 mW (clock 5.01, sequential
+6.81, combinational 8.67). The table below is release 1.1's.
 
 The top sign-off computed power on the bench's workload run (10,963.5 ns of traffic in
 functional mode, clk_ln at 1 ns, corner TT, without glitch power). Each lane counts with the

@@ -282,9 +282,10 @@ typical-only view and is an estimate. A further 2,897 hold buffers in the bank s
 scan-in paths between its registers, which the flow times in functional mode with scan_en
 free. Release 1.2 fixes both at their causes (section Power and area recovery).
 
-Release 1.2's routed top holds 69,441 cells of its own against 48,866 at synthesis of its
-patched RTL (``excerpts/added_cells_release_1.2.txt``, layout of commit be9de6f), and its
-layout adds 21,393 cells (2,050.2 um2). The layout of commit c493b8a, the first release run's,
+Release 1.2's routed top holds 66,284 cells of its own against 48,866 at synthesis of its
+patched RTL (``excerpts/added_cells_release_1.2.txt``, layout of commit 349f098), and its
+layout adds 18,145 cells (1,584.0 um2). The layout of commit be9de6f held 69,441 and added
+21,393 (2,050.2 um2; ``excerpts/added_cells_release_1.2_be9de6f.txt``). The layout of commit c493b8a, the first release run's,
 held 74,269 and added 26,221 (2,375.5 um2; ``excerpts/added_cells_release_1.2_c493b8a.txt``).
 
 .. list-table::
@@ -294,30 +295,37 @@ held 74,269 and added 26,221 (2,375.5 um2; ``excerpts/added_cells_release_1.2_c4
      - Release 1.0 and 1.1
      - Release 1.2, c493b8a
      - Release 1.2, be9de6f
+     - Release 1.2, 349f098
    * - hold buffers, functional mode
      - 14,187
      - 3,635 (3,657 delay cells)
      - 2,406 (1,986 delay cells)
+     - 3,160
    * - hold buffers, shift mode
      - 499
      - 3,635 (2,855 on the transmit words)
      - 216 (none on the words)
+     - 195
    * - electrical repair and ties
      - 13,890
      - 15,877
      - 16,226
+     - 10,873
    * - setup repair
      - 2,252
      - 797
      - 273
+     - 1,460 (21 gates it rebuilt)
    * - clock cells, forwarded clocks, ports, scan
      - 2,000
      - 2,277
      - 2,272
+     - 2,457
    * - total
      - 32,828
      - 26,221
      - 21,393
+     - 18,145
 
 Sign-off counts the synthesized cells without buffers and ties against the planned figure of
 the limits and passes up to 1.5 times it. Its size check reports the lane as 13,292 cells
@@ -815,12 +823,38 @@ selects (15 to 21 each) and four select gates of the bank store (61 to 85 each).
 ring's 3,269 were not traced one by one. The placer's repair serves timing as well as the
 320 ps slew limit.
 
-*Fix.* None in this release. Attempts 1 and 2 below changed only the placer's repair and gave
-nothing back. A copy of the write data register for each group, and a floorplan that brings
-the decoder nearer the groups, are left for a later release.
+*Fix, first.* None in the first layouts. Attempts 1 and 2 below changed only the placer's repair
+and gave nothing back. A copy of the write data register for each group, and a floorplan that
+brings the decoder nearer the groups, are left for a later release.
 
-*Expected and found.* Unchanged in cause; routed, 15,877 cells and 1,459 um2 on c493b8a's
-layout, 16,226 cells and 1,516.5 um2 on be9de6f's.
+The cause read again, the fix and its cost below were added after the release run of commit
+be9de6f; the plan's review did not see them.
+
+*Cause, read again.* On the placement of attempt 13 (be9de6f's flow with signal wires at
+20 ohm/um) the placer kept 12,676 repair buffers, and 10,404 of them stood on paths with
+600 ps or more of setup slack at SS under ideal clocks: 5,133 in the bank store, 2,689 in the
+replay ring, 1,446 in the scheduler. On the path from ``u_decoder.wr_data[0]`` to
+``u_bank_store.u_group_3.slot_data_0[0]`` six of them (BUFx2, INVx1, BUFx3, BUFx2, BUFx2,
+BUFx2) carry the bit 1,295 ps ahead of its required time, the first driving 0.06 fF of wire.
+The placer buffers nets at its passes on rough placements, where loads and lengths differ from
+the final ones, and keeps what it put in. The setup repair after the tree does the same: on
+attempt 14 it put 4,464 buffers on paths that all kept 600 ps or more after it, to mend ten ends
+on the transmit words and a scan input.
+
+*Fix.* After global placement, after the setup repair behind the tree and after the setup
+repair on the global routes, the repairs' buffers on paths with at least 600 ps of setup slack
+at SS come out, and repair_design buffers only the nets that then break the slew or load
+limits (``flow/link_bank/unbuffer.tcl``). Signal wires are estimated at what routed nets show
+(attempt 12). The slew and load limits, the margins and the derates stay.
+
+*Cost.* The paths that lose buffers are faster, so hold repair has more to do (functional hold
+cells 3,160 against 2,406); setup repair after the tree adds the buffers back on the few paths
+that need them. At the global routes repair_design finds nets that met their limits on the
+placement estimate narrowly and buffers them again (2,480 buffers before the removal there,
+7,586 after it, for 7,973 removed).
+
+*Found.* Routed, on the layout of commit 349f098: 10,873 cells and 859.3 um2 of electrical repair, against 16,226 and 1,516.5 um2 on
+be9de6f's.
 
 Shift-mode hold of the receive and transmit words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -885,26 +919,30 @@ Expected totals against the goals
      - Expected
      - Found, c493b8a
      - Found, be9de6f
+     - Found, 349f098
    * - placed cells, at most 64,000
      - 80,351
      - some 71,500
      - 74,269 (not met)
      - 69,441 (not met)
+     - 66,284 (not met)
    * - cell area, at most 11,000 um2
      - 12,111.2
      - some 11,400
      - 11,664.2 (not met)
      - 11,340.5 (not met)
+     - 10,880.4 (met)
    * - power on the workload, at most 172.5 mW
      - 174.4 (estimate)
      - some 160 (estimate)
      - 160.2 (estimate, met)
      - 159.14 (estimate, met)
+     - 158.50 (estimate, met)
 
-The expected column was written before the first release layout. The cell and area goals stay
-open after the attempts below, with the electrical repair of long nets as the limit: 16,226
-cells and 1,516.5 um2 of the 21,393 cells and 2,050.2 um2 that the layout adds. Attempts 12 and
-13 ran the whole flow to the final database from a working copy at 8 threads and were not
+The expected column was written before the first release layout. After attempt 16 the area
+goal is met and the cell goal stays open: the layout of 349f098 adds 18,145 cells, of which
+10,873 are electrical repair on long nets, 3,355 hold cells and 1,365 setup repair on the
+transmit words. Attempts 12 to 15 ran the flow from working copies at 8 threads and were not
 committed as a layout; their figures name no commit and were not signed off.
 
 Attempts
@@ -976,3 +1014,18 @@ Attempts
        but functional hold cells rose from 2,408 to 2,908 and the route stage's electrical
        repair from 391 to 928, within the spread between placements; extracted setup
        +97.9 ps, hold +14.9 ps. Not landed
+   * - 14
+     - as 12, with the placer's repair buffers on paths with 600 ps or more of setup slack at
+       SS taken out after global placement, and repair_design for the limits
+     - 8,816 buffers out and 5,778 in at placement, movable area 10,129 um2 against 10,441;
+       but the setup repair after the tree then removed 1,751 buffers and put in 4,464, all on
+       paths that kept 600 ps, to mend ten ends: 67,970 placed cells, 11,072.1 um2. Not landed
+   * - 15
+     - as 14, with the same removal after the setup repair behind the tree
+     - 9,227 buffers out and 5,770 in at the clock step: 66,646 placed cells, 10,899.4 um2,
+       extracted setup +100.0 ps, hold +11.5 ps (the layout tool's final report)
+   * - 16
+     - as 15, with the same removal after the setup repair on the global routes (estimates from
+       the global routes)
+     - the layout of commit 349f098: 66,284 placed cells, 10,880.4 um2; the cell goal still
+       missed

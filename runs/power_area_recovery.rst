@@ -6,11 +6,11 @@ Release 1.2 lays out release 1.1's function again and gives back cells that clos
 copy with one more patch, ``release_1.2/01_memory_clock_gates.patch``, synthesized by the same
 script (``make r12-synth``); the layout runs the top's own stages in ``build/link_bank_r12``
 with the settings of ``flow/release_1.2.mk``. The lane, its views, the outline, ports, pins and
-pin order are release 1.1's. Figures of release 1.2 are from the layout of commit be9de6f
+pin order are release 1.1's. Figures of release 1.2 are from the layout of commit 349f098
 (built at 8 threads in a fresh clone whose build folder started empty, the same final DEF as
-the working build's) and from its sign-off runs, unless named otherwise; the column c493b8a
-gives the layout of the first release run, and release 1.1's figures come from its sign-off at
-d3a6c04. Power rests on the memories' typical-only views and is an estimate.
+the working copy's) and from its recording run, unless named otherwise; the columns be9de6f
+and c493b8a give the layouts of the two release runs, and release 1.1's figures come from its
+sign-off at d3a6c04. Power rests on the memories' typical-only views and is an estimate.
 
 Groups, causes and fixes
 ------------------------
@@ -35,9 +35,21 @@ gate before the next (``scan.tcl``, gate groups north to south). Shift mode has 
 trees, uncertainty and margin, so the case analysis on scan_en was left as it was. Hold cells
 ending on SI pins fell from 3,388 to 682.
 
-*Electrical repair.* Unchanged in cause: the repairs lie on long nets (lanes' outputs to the
-frame receiver, port nets, the decoder's write data to four groups, the response builder's
-selects). Two attempts on the placer's own repair are listed below; neither held.
+*Electrical repair.* The repairs lie on long nets (lanes' outputs to the frame receiver, port
+nets, the decoder's write data to four groups, the response builder's selects), and two
+attempts on the placer's own repair gave nothing back (below). Read again on a placement of
+the flow with signal wires at 20 ohm/um, 10,404 of the placer's 12,676 kept repair buffers
+stood on paths with 600 ps or more of setup slack at SS: 5,133 in the bank store, 2,689 in the
+replay ring, 1,446 in the scheduler. The path from ``u_decoder.wr_data[0]`` to
+``u_bank_store.u_group_3.slot_data_0[0]`` ran through six of them and arrived 1,295 ps early.
+The setup repair after the tree then buffered 4,464 nets on paths that all kept 600 ps after
+it, to mend ten ends. After global placement, after the setup repair behind the tree and after
+the one on the global routes, the repairs' buffers on paths with at least 600 ps of setup
+slack now come out, and repair_design buffers only what the slew and load limits then need
+(``flow/link_bank/unbuffer.tcl``, ``UNBUFFER_SLACK`` in ``flow/release_1.2.mk``); signal wires
+are estimated at the routed 20.0 ohm/um in place of the platform's 32.3. Electrical repair fell
+from 16,226 cells and 1,516.5 um2 to 10,873 cells and 859.3 um2 on the layout of commit
+349f098. Limits, margins and derates are as before.
 
 *Memory power.* The memories' view charges 1.3355 pJ of clock-pin energy on every clk_fr edge
 whether or not an access is enabled, 21.4 mW for the 16 memories on the workload of release
@@ -70,7 +82,8 @@ Cells by kind
 -------------
 
 ``make r12-added-cells`` counts the cells that the layout added to the synthesized top, by the
-names that each step gives them (``excerpts/added_cells_release_1.2.txt``; release 1.1's are
+names that each step gives them (``excerpts/added_cells_release_1.2.txt`` for 349f098,
+``excerpts/added_cells_release_1.2_be9de6f.txt`` and ``_c493b8a.txt`` for the earlier layouts; release 1.1's are
 release 1.0's, ``excerpts/added_cells_release_1.0.txt``, since its ECO added only 46 logic
 cells).
 
@@ -81,54 +94,66 @@ cells).
      - Release 1.1
      - Release 1.2, c493b8a
      - Release 1.2, be9de6f
-     - of which in the bank store
+     - Release 1.2, 349f098
+     - of which in the bank store, be9de6f and 349f098
    * - hold, functional mode
      - 14,187
      - 3,635
      - 2,406
-     - 1,747 (11,146 before)
+     - 3,160
+     - 1,747 and 2,212 (11,146 before)
    * - hold, shift mode
      - 499
      - 3,635
      - 216
-     - 140
+     - 195
+     - 140 and 93
    * - electrical repair and ties
      - 13,890
      - 15,877
      - 16,226
-     - 6,261
-   * - setup repair
+     - 10,873
+     - 6,261 and 4,339
+   * - setup repair (349f098: with 21 gates that it rebuilt)
      - 2,252
      - 797
      - 273
-     - 6
+     - 1,460
+     - 6 and 13
    * - clock trees, script's clock cells, forwarded clocks
      - 1,100
      - 1,254
      - 1,249
-     - 472
+     - 1,405
+     - 472 and 513
    * - port buffers, scan
      - 900
      - 1,023
      - 1,023
-     - 13
+     - 1,052
+     - 13 and 15
    * - added in all
      - 32,828
      - 26,221
      - 21,393
-     - 8,639
+     - 18,145
+     - 8,639 and 7,185
    * - placed cells of the top
      - 80,351
      - 74,269
      - 69,441
+     - 66,284
      -
    * - cell area
      - 12,111.2 um2
      - 11,664.2 um2
      - 11,340.5 um2
+     - 10,880.4 um2
      -
 
-Hold cells by the pin they end on, release 1.1, c493b8a and be9de6f: write data of the
+On the layout of 349f098 the paths that lost their repair buffers are faster, and functional
+hold cells rose from 2,406 to 3,160; they were not counted by the pin they end on. Hold cells by
+the pin they end on, release 1.1, c493b8a and be9de6f: write data of the
 memories 7,888, 1,825 and 1,773; scan inputs 3,388, 682 and 594; lane inputs 1,606, 1,130 and
 none; register D pins 700, 531 and 191; the transmit words (their output ports and port
 buffers) none, some 3,000 and one. be9de6f's are counted by following each hold cell's chain to
@@ -146,7 +171,8 @@ Power by part
 -------------
 
 From sign-off's power check on the workload (TT, no glitch power): release 1.2's from the
-recording runs on its layouts of commits c493b8a and be9de6f, release 1.1's from its sign-off.
+recording runs on its layouts of commits c493b8a, be9de6f and 349f098, release 1.1's from its
+sign-off.
 Each lane counts with the 7.831 mW of its own run and the memories as their typical-only views
 give them, so all totals are estimates.
 
@@ -157,31 +183,39 @@ give them, so all totals are estimates.
      - Release 1.1, mW
      - Release 1.2, c493b8a, mW
      - Release 1.2, be9de6f, mW
+     - Release 1.2, 349f098, mW
    * - clock network of the top
      - 4.81
      - 4.89
      - 4.86
+     - 5.01
    * - sequential cells
      - 6.86
      - 6.79
      - 6.82
+     - 6.81
    * - combinational cells
      - 9.96
      - 10.50
      - 9.44
+     - 8.67
    * - macros (eight lanes, 16 memories)
      - 152.74
+     - 138.02
      - 138.02
      - 138.02
    * - total
      - 174.38
      - 160.19
      - 159.14
+     - 158.50
 
 The macros' part falls by 14.7 mW with the memories' clock gates, as their view charges
 clock-pin energy on every edge (the 16 memories drew 9.37 mW in both runs). On c493b8a's
 layout the combinational part grew by 0.54 mW with the shift-mode hold buffers on the
-transmit words, which switch in functional mode too; be9de6f's layout no longer has them.
+transmit words, which switch in functional mode too; be9de6f's layout no longer has them. On
+349f098's layout the combinational part falls by 0.78 mW with the repair buffers taken out, and
+the clock part rises by 0.15 mW.
 
 Timing and clocks
 -----------------
@@ -193,38 +227,53 @@ Timing and clocks
      - Release 1.1
      - Release 1.2, c493b8a
      - Release 1.2, be9de6f
+     - Release 1.2, 349f098
    * - sign-off setup at SS, hold at FF (functional, shift)
      - +96.6 ps, +13.8 ps, +11.3 ps
      - +10.6 ps, +12.6 ps, +12.6 ps
      - +96.0 ps, +10.5 ps, +10.5 ps
+     - +45.1 ps, +11.8 ps, +11.8 ps
    * - flat timing, setup at SS, hold at FF (functional, shift)
      - +71 ps, +14 ps, +11 ps
      - +5 ps, +13 ps, +13 ps
      - +71 ps, +12 ps, +12 ps
+     - +26 ps, +15 ps, +15 ps
    * - insertion at SS, clk_ln, clk_fr, clk_q
      - 519.2, 519.9, 537.2 ps
      - 545.2, 537.4, 544.0 ps
      - 545.3, 536.8, 544.8 ps
+     - 535.2, 551.2, 560.6 ps
    * - insertion at FF
      - 321.7, 332.6, 344.1 ps
      - 341.5, 342.3, 345.2 ps
      - 341.6, 341.8, 345.4 ps
+     - 335.3, 344.1, 354.9 ps
    * - skew within clk_fr at SS and FF, memories counted
      - 54.3, 35.0 ps
      - 74.7, 45.9 ps
      - 69.9, 41.3 ps
+     - 99.0, 63.6 ps
    * - memories against the top's registers, mean, SS and FF
      - 6.8 and 7.5 ps after
      - 34.4 and 18.8 ps ahead
      - the same tree; not measured again
+     - 41.4 and 19.4 ps ahead
    * - worst crossing skew at SS (clk_q to clk_fr, into the memories)
      - 35.4 ps
      - 45.8 ps
      - 46.3 ps
+     - 53.0 ps
 
 The clock figures are those of the own checks (``make clock-figures``) on each layout, all
-inside the 570 and 680 ps targets and the 90 ps skew target. The hold slack at sign-off fell
-by 2.1 ps with the padding gone; the worst end is a data memory's write data pin at FF.
+inside the 570 and 680 ps insertion targets. The skew within clk_fr at SS stayed inside the
+flow's 90 ps aim on the earlier layouts; on 349f098's it is 99.0 ps, 1.0 ps inside the
+specification's 100 ps and over the aim. The tree of its clock step, built on the placement
+with fewer buffers, clocks its latest sinks in the frame receiver, the decoder and the replay
+ring (617.1, 614.3 and 609.7 ps in the layout tool's report, against 580.5 ps at most on
+be9de6f's); the cause within the tree was not traced. Setup at sign-off fell from +96.0 to
++45.1 ps on the input path from ``scan_in[7]`` into ``u_lane_7``, which no removal
+touched (setup slack under 600 ps). On be9de6f's layout the hold slack at sign-off fell by
+2.1 ps with the padding gone; the worst end is a data memory's write data pin at FF.
 
 What failed on the way
 ----------------------
@@ -291,9 +340,9 @@ What failed on the way
        the old rule, newer than the new file, and one run kept the old budgets; the copy now
        depends on the release's make file as well
 
-Two later attempts ran the whole flow from a working copy of be9de6f at 8 threads and were
-not committed as a layout (implementation plan, attempts 12 and 13; their figures name no
-commit and were not signed off):
+Later attempts ran the whole flow, or stopped at the clock step, from working copies at
+8 threads and were not committed as a layout but the last (implementation plan, attempts 12 to
+16); the figures of the others name no commit and were not signed off:
 
 .. list-table::
    :header-rows: 1
@@ -312,12 +361,31 @@ commit and were not signed off):
      - 68,036 placed cells, some 11,139 um2: some 600 fewer cells at placement, given back by
        500 more functional hold cells and 537 more route-stage repair cells, within the spread
        between placements
+   * - as the first, with the placer's repair buffers on paths with 600 ps or more of setup
+       slack taken out after global placement (attempt 14)
+     - 67,970 placed cells, 11,072.1 um2: 3,038 fewer cells at placement, but the setup repair
+       after the tree removed 1,751 buffers and put in 4,464, every one on a path that kept
+       600 ps or more, to mend ten ends on the transmit words and a scan input
+   * - attempt 14 with the tree's setup repair limited to the cells of failing paths (the
+       layout tool's option for a few cells at a time)
+     - the repair made no change and left 138 ends up to 98.7 ps short; stopped at the clock
+       step
+   * - attempt 14 with the tree's setup repair in the layout tool's older phases
+     - the same moves and counts as its default; stopped at the clock step
+   * - attempt 14 with the same removal after the tree's setup repair (attempt 15)
+     - 66,646 placed cells, 10,899.4 um2, extracted setup +100.0 ps and hold +11.5 ps in the
+       final stage's report; attempt 16, with the removal after the global routes' setup
+       repair too, became the layout of commit 349f098
 
-Not met: the cell and area goals (pending rows in ``tb/pending``), after eleven attempts on
-committed layouts and two on working copies (implementation plan, section Power and area
-recovery). The electrical repair of long nets
-(16,226 cells, most kept from the placer's repair) is what is left; a copy of the decoder's
+Met on the layout of commit 349f098: the cell area goal (10,880.4 um2 against 11,000 in the
+recording run), power and the die area. Not met: the placed-cell goal, 66,284 cells against
+64,000 (pending row in ``tb/pending``), after eleven attempts on committed layouts before
+and five more (implementation plan, section Power and area recovery). What holds it is the
+electrical repair on long nets (10,873 cells, most of them put back by repair_design for the
+slew and load limits), the hold
+cells (3,355, more than before since the paths that lost buffers are faster) and the setup
+repair on the transmit words (1,365 cells in the retiming strip); a copy of the decoder's
 write data register for each group and a floorplan that brings the replay ring and the decoder
-nearer their loads are left for a later release. Not checked: hold of the
-write data in the memories' own model beyond the typical-only view; no equivalence proof for
-the four mutants argued to change no output.
+nearer their loads are left for a later release. Not checked: hold of the write data in the
+memories' own model beyond the typical-only view; no equivalence proof for the four mutants
+argued to change no output.

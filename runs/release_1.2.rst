@@ -6,6 +6,94 @@ spent (run record Power and area recovery). Its top is signed off by
 ``signoff/link_bank_r12.toml``, which freezes release 1.1's ports, pins, pin order, outline
 and the M8 and M9 grid, and carries the goals on placed cells, cell area, power and die area.
 
+Layout of commit 349f098
+------------------------
+
+Commit 349f098 changes the flow of release 1.2 only: the repairs' buffers on paths with 600 ps
+or more of setup slack at SS come out after global placement, after the setup repair behind the
+tree and after the one on the global routes, and repair_design buffers what the slew and load
+limits then need; signal wires are estimated at the routed 20.0 ohm/um (run record Power and
+area recovery; implementation plan, attempts 14 to 16). A fresh clone of 349f098 whose build
+folder started empty built every level at 8 threads (``make -j2 THREADS=8 lane-views eco-final
+r12-final link_bank-final r12-added-cells``, 17:05 to 17:28 UTC); its top's final DEF equals
+that of the working copy of attempt 16 (sha256 54d44fb06baec170...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the layout of 349f098
+     - Result
+   * - ``signoff run signoff/link_bank_r12.toml --record --only
+       bench,size,placement,routing,slack,power,constrained,exceptions -j 6`` in the fresh
+       clone, after the lane's sign-off there (``signoff run signoff/lane.toml``, SIGNOFF PASS,
+       26 checks, the record not applicable)
+     - 8 checks pass (bench, size, placement, routing, slack, power, constrained, exceptions),
+       17:34 to 20:30 UTC; 15 figures written to ``runs/signoff.csv``: cell area 10,880.4 um2,
+       power 158.50 mW with the lanes (estimate), setup +45.1 ps, hold +11.8 ps, wire length
+       1.775 m, 92,112 timed endpoints, 5 exceptions, no excepted endpoint
+       (``excerpts/record_run_349f098.txt``)
+   * - ``signoff run signoff/link_bank_r12.toml --only slack,electrical`` on the working copy
+       of attempt 16 (the same final DEF)
+     - slack and electrical pass: setup +45.1 ps at SS (``scan_in[7]`` into ``u_lane_7``),
+       hold +11.8 ps at FF
+   * - own checks, ``make -k THREADS=8 signoff-checks`` on the working copy of attempt 16
+       (the same final DEF; ``excerpts/own_checks_349f098.txt``)
+     - all pass: flat timing setup +26 ps (functional, SS), hold +15 ps (FF, both modes);
+       scan shift, 8 top chains and the lane's, 45,193 flops; four-state reset; SLVT 2.1% of
+       the top's own cells (1,380 of 66,284); read latency 35,000 ps, spread 0, 180 reads;
+       clock figures below
+   * - ``make release-hashes`` in the fresh clone
+     - RELEASE HASHES PASS: releases 1.0 and 1.1 rebuilt with the signed-off DEF, GDS and
+       netlist (``excerpts/release_hashes_349f098.txt``)
+   * - ``make THREADS=8 handoff`` in a second fresh clone, build folder empty
+     - view checks pass; the manifest names commit 349f098 and a clean work tree
+       (``excerpts/handoff_349f098.txt``)
+   * - CI, fresh clone, empty HOME, 4 threads
+     - 10 passed, 0 failed in 970 s (``excerpts/ci_349f098.txt``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of 349f098
+     - Layout of be9de6f
+   * - placed cells, goal at most 64,000
+     - 66,284, not met (pending row)
+     - 69,441, not met
+   * - cell area, goal at most 11,000 um2
+     - 10,880.4 um2, met
+     - 11,340.5 um2, not met
+   * - power on the workload, goal at most 172.5 mW
+     - 158.50 mW (estimate), met
+     - 159.14 mW (estimate), met
+   * - sign-off setup at SS, hold at FF
+     - +45.1 ps, +11.8 ps
+     - +96.0 ps, +10.5 ps
+   * - flat timing: setup at SS, hold at FF (functional and shift)
+     - +26 ps, +15 ps
+     - +71 ps, +12 ps
+   * - clock insertion at SS, clk_ln, clk_fr, clk_q
+     - 535.2, 551.2, 560.6 ps
+     - 545.3, 536.8, 544.8 ps
+   * - skew within a clock, between clocks, SS and FF
+     - 99.0 and 53.0 ps; 63.6 and 31.1 ps
+     - 69.9 and 46.3 ps; 41.3 and 23.5 ps
+   * - memories' mean clock against the top's registers, SS and FF
+     - 41.4 and 19.4 ps ahead
+     - 34.4 and 18.8 ps ahead (c493b8a)
+
+The skew within clk_fr at SS, 99.0 ps, meets the specification's 100 ps by 1.0 ps, but not the
+flow's own aim of 90 ps that the earlier layouts kept. It comes from the tree of the clock step:
+built on the new placement, its latest sinks are in the frame receiver (617.1 ps in the layout
+tool's report), the decoder (614.3 ps) and the replay ring (609.7 ps), where be9de6f's latest
+was 580.5 ps; the cause within the tree was not traced.
+
+No release run has been made of this layout. The release run of b5b2de7 (be9de6f's layout with
+the renewed rows), started at 15:35 UTC in the release clone of be9de6f, was killed by the
+kernel's out-of-memory handler at 18:06 UTC while this layout's runs shared the machine (47 GB); it
+gave SIGNOFF PASS at the lane under the release bars (27 checks, record passing) and no verdict at
+the top.
+
 Release run, commit be9de6f
 ---------------------------
 

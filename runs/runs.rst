@@ -175,6 +175,16 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 0
      - 159.14 mW with the lanes (estimate), 11,340.5 um2
+   * - `release_1.2`_
+     - top, layout of 349f098, fresh clone, recording run
+     - 8 checks pass; 15 figures written to runs/signoff.csv; own checks, release hashes,
+       hand-off views and CI pass; no release run yet
+     - +45.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 158.50 mW with the lanes (estimate), 10,880.4 um2, 66,284 placed
 
 .. _closure: closure.rst
 .. _release_1.0: release_1.0.rst

@@ -19,26 +19,27 @@ The memories get a clock tree of their own, led 40 ps ahead of the registers tha
 hold repair may use the kit's delay cells, and pads only the ends that miss the flow's 15 ps
 margin; scan chains pass the flops of one clock gate before the next; the receive and
 transmit words keep no hold budget in shift mode, where every forwarded clock is held low
-(`constraints/link_bank/shift_words_release_1.2.sdc`); and each SRAM wrapper gates its macro's
+(`constraints/link_bank/shift_words_release_1.2.sdc`); each SRAM wrapper gates its macro's
 clock with the chip enable, since the memories' view charges the clock pin's energy on every
-edge (RTL patch `release_1.2/`). The lane, outline, ports, pins and pin order are release
-1.1's, so the top is a drop-in replacement. The layout of commit be9de6f adds 21,393 cells
-(32,828 in release 1.1): functional hold cells 2,406 (14,187), shift-mode hold cells 216 (499).
-The goals on placed cells (64,000) and cell area (11,000 um2) are not met: 69,441 cells and
-11,340.5 um2, held by the electrical repair of long nets (16,226 cells, 1,516.5 um2), which eleven
-attempts did not reduce; both are pending rows.
+edge (RTL patch `release_1.2/`); and the layout tool's repair buffers on paths with 600 ps or
+more of setup slack come out after placement and after the setup repairs of the clock and
+route steps, with repair_design buffering what the slew and load limits then need
+(`flow/link_bank/unbuffer.tcl`). The lane, outline, ports, pins and pin order are release
+1.1's, so the top is a drop-in replacement. The layout of commit 349f098 adds 18,145 cells
+(32,828 in release 1.1). It meets the goals on cell area (10,880.4 um2 against 11,000), power
+and die area; the goal on placed cells is not met, 66,284 against 64,000 after sixteen
+attempts, held by the electrical repair of long nets (10,873 cells), the hold cells (3,355) and
+the setup repair on the transmit words (1,365), and stays a pending row.
 
-**Release 1.2 is not signed off.** Its goals on cells and area are pending rows, which the
-release bars count as open. The release run of commit be9de6f (`runs/release_1.2.rst`), from a
-fresh clone built from an empty build folder, gave SIGNOFF PASS at the lane (27 checks), every
-own check passing on the top (flat timing +71 ps setup and +12 ps hold, clock figures, scan
-shift, four-state reset, SLVT share, routed-netlist latency), and SIGNOFF FAIL at the top with
-30 checks passed and two failed: goals (the pending rows) and record, since `runs/signoff.csv`
-then held the first layout's rows. A recording run in that clone (`--record --only
-bench,size,placement,routing,slack,power,constrained,exceptions`) has since written the 15 main
-figures of the layout of be9de6f, equal to the release run's, and `runs/signoff.csv` holds them;
-no release run has been made from the commit that holds them. The first release run, of commit
-c493b8a, failed the same two.
+**Release 1.2 is not signed off.** Its goal on placed cells is a pending row, which the release
+bars count as open. The layout of 349f098 has a recording run (8 checks pass, 10,880.4 um2, 158.50 mW, +45.1 and +11.8 ps), the own
+checks, the release hashes, hand-off views and CI passing (`runs/release_1.2.rst`), but no
+release run yet: the one started on the layout before it (b5b2de7, be9de6f's layout) was killed
+by the kernel's out-of-memory handler while this layout's runs shared the machine. The skew
+within clk_fr at SS is 99.0 ps, inside the specification's 100 ps by 1.0 ps and over the
+flow's own 90 ps aim. The release run of commit be9de6f, the layout before, gave SIGNOFF PASS
+at the lane (27 checks), every own check passing, and SIGNOFF FAIL at the top on goals (then
+two pending rows) and record only.
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
 ECO on release 1.0's routed top (`runs/eco_fault_injection.rst`) and stays signed off as
@@ -50,38 +51,39 @@ recorded in `runs/release_1.1.rst`: SIGNOFF PASS at the lane (27 checks) and at 
 releases 1.0 and 1.1 with the current flow and compares them with the hashes of the signed-off
 ones (`runs/release_1.0.sha256`, `runs/release_1.1.sha256`; a GDS with its header times zeroed).
 
-Open: the cell and area goals of release 1.2; the top's own cells exceed the specification's
-planned 38,000 (the size check passes); power and memory timing rest on typical-only SRAM views
-(estimates).
+Open: a release run of release 1.2's layout of 349f098; its goal on placed cells; the skew
+within clk_fr at SS, 1.0 ps inside the specification; the top's own cells exceed the
+specification's planned 38,000 (the size check passes); power and memory timing rest on
+typical-only SRAM views (estimates).
 
 RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded clocks (commit
 58eeeec); release 1.1 changes it only through `eco/`, release 1.2 through `release_1.2/` on top.
 
-Figures of release 1.2 come from its layout of commit be9de6f (a fresh clone's build, the
-same final DEF as the working build), the recording run of its sign-off, the release run of
-commit be9de6f and the own checks, unless a row names another. Release 1.1's figures are
-those of its sign-off at d3a6c04.
+Figures of release 1.2 come from its layout of commit 349f098 (a fresh clone's build, the
+same final DEF as the working copy of the last attempt), the recording run of its sign-off in
+that clone and the own checks on the working copy, unless a row names another. Release 1.1's
+figures are those of its sign-off at d3a6c04.
 
 | Target | Limit | Release 1.2 | Release 1.1 (d3a6c04) | Run |
 |---|---|---|---|---|
-| Placed cells of the top | at most 64,000 (goal) | 69,441, not met (pending; 74,269 at c493b8a) | 80,351 | `make r12-added-cells`, sign-off `goals` |
-| Cell area of the top | at most 11,000 um2 (goal) | 11,340.5 um2, not met (pending; 11,664.2 at c493b8a) | 12,111.2 um2 | sign-off `placement` |
-| Power on the workload | at most 172.5 mW (goal) | 159.14 mW (estimate; memories 9.4 mW against 23.7) | 174.4 mW (estimate) | sign-off `power` (recording run) |
-| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +96.0 ps, +10.5 ps | +96.6 ps, +11.3 ps | top sign-off `slack` (recording run) |
-| Hold cells added, functional and shift | none | 2,406 and 216 | 14,187 and 499 | `make r12-added-cells` |
+| Placed cells of the top | at most 64,000 (goal) | 66,284, not met (pending; 69,441 at be9de6f, 74,269 at c493b8a) | 80,351 | `make r12-added-cells`, sign-off `goals` |
+| Cell area of the top | at most 11,000 um2 (goal) | 10,880.4 um2, met (11,340.5 at be9de6f, 11,664.2 at c493b8a) | 12,111.2 um2 | sign-off `placement` |
+| Power on the workload | at most 172.5 mW (goal) | 158.50 mW (estimate; 159.14 at be9de6f) | 174.4 mW (estimate) | sign-off `power` (recording run) |
+| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +45.1 ps, +11.8 ps | +96.6 ps, +11.3 ps | top sign-off `slack` (recording run) |
+| Hold cells added, functional and shift | none | 3,160 and 195 (2,406 and 216 at be9de6f) | 14,187 and 499 | `make r12-added-cells` |
 | Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run of be9de6f) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
-| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (release run of be9de6f) | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | SIGNOFF FAIL: 30 passed; goals (pending) and record failed (be9de6f; c493b8a the same) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
-| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (release run of be9de6f) | - | sign-off `frozen` |
-| Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 545.3, 536.8, 544.8 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
-| Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 69.9 ps, 46.3 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
-| Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +12 ps (both modes) | setup +71 ps, hold +11 ps | `make flat-timing` |
-| Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 1.8% of the top's own cells (1,232 of 69,441) | pass, pass, 1.3% | own checks |
-| Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (fresh clone of be9de6f, empty build folder) | - | `make release-hashes` |
-| Hand-off views | view checks pass | pass, manifest of be9de6f, clean work tree | pass | `make handoff` |
-| CI | passes, about 20 minutes | 10 passed, 0 failed, 995 s (4 threads, fresh clone of f8a9733; 947 s at be9de6f) | 10 passed, 522 s | `make ci` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run of be9de6f; the function is unchanged since) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (release runs of be9de6f and b5b2de7; the lane is unchanged) | SIGNOFF PASS, 27 checks | lane sign-off |
+| Top: sign-off | SIGNOFF PASS | no release run of 349f098's layout yet; recording run 8 checks pass, 10,880.4 um2, 158.50 mW, +45.1 and +11.8 ps; be9de6f: SIGNOFF FAIL, 30 passed, goals (pending) and record failed | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
+| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (release run of be9de6f); not run on 349f098's layout | - | sign-off `frozen` |
+| Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 535.2, 551.2, 560.6 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
+| Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 99.0 ps (clk_fr; over the 90 ps aim, inside the specification), 53.0 ps; 69.9 and 46.3 at be9de6f | 54.3 ps, 41.2 ps | `make clock-figures` |
+| Flat timing, both modes, SS and FF | 0 ps | setup +26 ps, hold +15 ps (both modes) | setup +71 ps, hold +11 ps | `make flat-timing` |
+| Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 2.1% of the top's own cells (1,380 of 66,284) | pass, pass, 1.3% | own checks |
+| Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (fresh clone of 349f098, empty build folder) | - | `make release-hashes` |
+| Hand-off views | view checks pass | pass, manifest of 349f098, clean work tree | pass | `make handoff` |
+| CI | passes, about 20 minutes | 10 passed, 0 failed, 970 s (4 threads, fresh clone of 349f098) | 10 passed, 522 s | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing and power views.
 
