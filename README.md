@@ -32,8 +32,9 @@ attempts, held by the electrical repair of long nets (10,873 cells), the hold ce
 the setup repair on the transmit words (1,365), and stays a pending row.
 
 **Release 1.2 is not signed off.** Its goal on placed cells is a pending row, which the release
-bars count as open. The layout of 349f098 has a recording run (8 checks pass, 10,880.4 um2, 158.50 mW, +45.1 and +11.8 ps), the own
-checks, the release hashes, hand-off views and CI passing (`runs/release_1.2.rst`), but no
+bars count as open. The layout of 349f098 has a recording run (8 checks pass, 10,880.4 um2,
+158.50 mW, +45.1 and +11.8 ps), the own checks, the release hashes, hand-off views and CI
+passing (`runs/release_1.2.rst`), but no
 release run yet: the one started on the layout before it (b5b2de7, be9de6f's layout) was killed
 by the kernel's out-of-memory handler while this layout's runs shared the machine. The skew
 within clk_fr at SS is 99.0 ps, inside the specification's 100 ps by 1.0 ps and over the
