@@ -88,9 +88,10 @@ built on the new placement, its latest sinks are in the frame receiver (617.1 ps
 tool's report), the decoder (614.3 ps) and the replay ring (609.7 ps), where be9de6f's latest
 was 580.5 ps; the cause within the tree was not traced.
 
-No release run has been made of this layout, so sign-off's other checks of the top (lock,
-design, frozen, equiv, rtl, gatesim, mutants, coverage, crossings, grid, ir, drc, lvs, clocks,
-sdc, corners, parasitics, structure, goals and record) have not run on it. The release run of b5b2de7 (be9de6f's layout with
+No release run has been made of this layout, so sign-off's checks of the layout beyond the
+recording run's (frozen, equiv, gatesim, crossings, grid, ir, drc, lvs, clocks, corners,
+parasitics, structure, goals and record) have not run on it; CI ran lock, design, bench,
+coverage and mutants on the unchanged function at 349f098. The release run of b5b2de7 (be9de6f's layout with
 the renewed rows), started at 15:35 UTC in the release clone of be9de6f, was killed by the
 kernel's out-of-memory handler at 18:06 UTC while this layout's runs shared the machine (47 GB); it
 gave SIGNOFF PASS at the lane under the release bars (27 checks, record passing) and no verdict at
