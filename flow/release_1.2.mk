@@ -21,7 +21,11 @@ R12_HOLD_REPAIR = HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
 # the most used. The platform's 32.3 ohm/um is that of the lower layers alone, and made the
 # placer buffer long nets for a resistance that routing does not give them. In ohm/um and fF/um.
 R12_SIGNAL_WIRE_RC ?= 20.0 0.1733
-r12_paths = BUILD_DIR=$(R12_BUILD) REPORT_DIR=$(R12_BUILD)/reports
+# Scan flops may take another size of their own kind: a scan flop driving 90 to 120 um of wire
+# gets a larger size instead of a buffer beside it (flow/link_bank/unbuffer.tcl). Sizing keeps
+# the cell's pins and function, so scan flops still come only from the scan step.
+R12_DONT_USE_CELLS ?= $(filter-out SDF*,$(DONT_USE_CELLS)) SDFL*
+r12_paths = BUILD_DIR=$(R12_BUILD) REPORT_DIR=$(R12_BUILD)/reports DONT_USE_CELLS="$(R12_DONT_USE_CELLS)"
 # The pins of release 1.1, from its signed-off DEF (flow/link_bank/pin_file.py).
 R12_PINS = flow/link_bank/pins_release_1.1.tcl
 r12_environment = $(top_environment) $(r12_paths) $(R12_SCAN) PIN_FILE=$(R12_PINS)
