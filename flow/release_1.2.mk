@@ -21,11 +21,16 @@ R12_HOLD_REPAIR = HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
 # the most used. The platform's 32.3 ohm/um is that of the lower layers alone, and made the
 # placer buffer long nets for a resistance that routing does not give them. In ohm/um and fF/um.
 R12_SIGNAL_WIRE_RC ?= 20.0 0.1733
-# Scan flops may take another size of their own kind: a scan flop driving 90 to 120 um of wire
-# gets a larger size instead of a buffer beside it (flow/link_bank/unbuffer.tcl). Sizing keeps
-# the cell's pins and function, so scan flops still come only from the scan step.
+# From placement on, scan flops may take another size of their own kind: a scan flop driving 90
+# to 120 um of wire gets a larger size instead of a buffer beside it (flow/link_bank/unbuffer.tcl).
+# Sizing keeps the cell's pins and function, so scan flops still come only from the scan step.
+# Synthesis, floorplan, scan and power grid keep the top's list.
 R12_DONT_USE_CELLS ?= $(filter-out SDF*,$(DONT_USE_CELLS)) SDFL*
-r12_paths = BUILD_DIR=$(R12_BUILD) REPORT_DIR=$(R12_BUILD)/reports DONT_USE_CELLS="$(R12_DONT_USE_CELLS)"
+r12_dont_use = DONT_USE_CELLS="$(R12_DONT_USE_CELLS)"
+# From the clock tree on the SLVT libraries are read for the clock cells, and the data paths
+# keep off them, as in releases 1.0 and 1.1 (top_backend_environment in flow/flow.mk).
+r12_backend_dont_use = DONT_USE_CELLS="$(R12_DONT_USE_CELLS) *_ASAP7_75t_SL"
+r12_paths = BUILD_DIR=$(R12_BUILD) REPORT_DIR=$(R12_BUILD)/reports
 # The pins of release 1.1, from its signed-off DEF (flow/link_bank/pin_file.py).
 R12_PINS = flow/link_bank/pins_release_1.1.tcl
 r12_environment = $(top_environment) $(r12_paths) $(R12_SCAN) PIN_FILE=$(R12_PINS)
@@ -36,15 +41,15 @@ r12_wire_environment = SIGNAL_WIRE_RC="$(R12_SIGNAL_WIRE_RC)"
 # twenty times the flow's setup margin; a path that later needs a buffer back gets it from the
 # setup repair of the next step.
 R12_UNBUFFER ?= UNBUFFER_SLACK=600
-r12_cts_environment = $(top_cts_environment) $(r12_paths) $(r12_wire_environment) $(R12_UNBUFFER) $(R12_MEMORY_CLOCK) $(R12_HOLD_CELLS) $(R12_HOLD_REPAIR)
+r12_cts_environment = $(top_cts_environment) $(r12_paths) $(r12_backend_dont_use) $(r12_wire_environment) $(R12_UNBUFFER) $(R12_MEMORY_CLOCK) $(R12_HOLD_CELLS) $(R12_HOLD_REPAIR)
 # The shift step repairs with buffers alone. On the transmit words its cells must fit the
 # functional setup window to tx_clk as well, and a delay cell is some three times slower at SS
 # than at FF, a buffer 1.6 times: three delay cells that held a word in shift mode took 334 ps
 # at SS and left it 39.7 ps short of its functional budget.
-r12_shift_environment = $(top_shift_environment) $(r12_paths) $(r12_wire_environment) SDC_FILE=$(R12_SHIFT_SDC) SHIFT_HOLD_KEEP=1
-r12_route_environment = $(top_route_environment) $(r12_paths) $(r12_wire_environment) $(R12_UNBUFFER) $(R12_HOLD_CELLS) $(R12_HOLD_REPAIR)
-r12_eco_environment = $(top_eco_environment) $(r12_paths) $(r12_wire_environment) $(R12_HOLD_CELLS)
-r12_finish_environment = $(top_finish_environment) $(r12_paths)
+r12_shift_environment = $(top_shift_environment) $(r12_paths) $(r12_backend_dont_use) $(r12_wire_environment) SDC_FILE=$(R12_SHIFT_SDC) SHIFT_HOLD_KEEP=1
+r12_route_environment = $(top_route_environment) $(r12_paths) $(r12_backend_dont_use) $(r12_wire_environment) $(R12_UNBUFFER) $(R12_HOLD_CELLS) $(R12_HOLD_REPAIR)
+r12_eco_environment = $(top_eco_environment) $(r12_paths) $(r12_backend_dont_use) $(r12_wire_environment) $(R12_HOLD_CELLS)
+r12_finish_environment = $(top_finish_environment) $(r12_paths) $(r12_backend_dont_use)
 
 # sources: release 1.1's patched copy with the patches of release 1.2 on top
 R12_PATCHES = $(sort $(wildcard release_1.2/*.patch))
@@ -110,10 +115,10 @@ $(R12_BUILD)/power.odb: $(R12_BUILD)/power.stamp
 	@$(r12_environment) $(call run_layout,flow/link_bank/power.tcl,$(R12_BUILD)/power.log)
 
 $(R12_BUILD)/place.stamp: $(R12_BUILD)/power.odb flow/link_bank/place.tcl flow/link_bank/unbuffer.tcl flow/common/units.tcl $(TOP_COMMON) FORCE
-	$(call content_stamp,$(r12_environment) $(r12_wire_environment) $(R12_UNBUFFER))
+	$(call content_stamp,$(r12_environment) $(r12_dont_use) $(r12_wire_environment) $(R12_UNBUFFER))
 $(R12_BUILD)/place.odb: $(R12_BUILD)/place.stamp
 	@echo "release 1.2: placement"
-	@$(r12_environment) $(r12_wire_environment) $(R12_UNBUFFER) PLACE_STOP=none $(call run_layout,flow/link_bank/place.tcl,$(R12_BUILD)/place.log)
+	@$(r12_environment) $(r12_dont_use) $(r12_wire_environment) $(R12_UNBUFFER) PLACE_STOP=none $(call run_layout,flow/link_bank/place.tcl,$(R12_BUILD)/place.log)
 	@$(call check_layout_log,$(R12_BUILD)/place.log)
 
 $(R12_BUILD)/cts.stamp: $(R12_BUILD)/place.odb $(TOP_FLOW_SDC) $(TOP_LANE_LIB_SS) $(TOP_LANE_LIB_FF) flow/link_bank/clock.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) FORCE
