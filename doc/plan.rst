@@ -282,9 +282,10 @@ typical-only view and is an estimate. A further 2,897 hold buffers in the bank s
 scan-in paths between its registers, which the flow times in functional mode with scan_en
 free. Release 1.2 fixes both at their causes (section Power and area recovery).
 
-Release 1.2's routed top holds 66,284 cells of its own against 48,866 at synthesis of its
-patched RTL (``excerpts/added_cells_release_1.2.txt``, layout of commit 349f098), and its
-layout adds 18,145 cells (1,584.0 um2). The layout of commit be9de6f held 69,441 and added
+Release 1.2's routed top holds 63,262 cells of its own against 48,866 at synthesis of its
+patched RTL (``excerpts/added_cells_release_1.2.txt``, layout of commit cfdf609), and its
+layout adds 15,180 cells (1,353.8 um2). The layout of commit 349f098 held 66,284 and added
+18,145 (1,584.0 um2; ``excerpts/added_cells_release_1.2_349f098.txt``). The layout of commit be9de6f held 69,441 and added
 21,393 (2,050.2 um2; ``excerpts/added_cells_release_1.2_be9de6f.txt``). The layout of commit c493b8a, the first release run's,
 held 74,269 and added 26,221 (2,375.5 um2; ``excerpts/added_cells_release_1.2_c493b8a.txt``).
 
@@ -296,36 +297,43 @@ held 74,269 and added 26,221 (2,375.5 um2; ``excerpts/added_cells_release_1.2_c4
      - Release 1.2, c493b8a
      - Release 1.2, be9de6f
      - Release 1.2, 349f098
+     - Release 1.2, cfdf609
    * - hold buffers, functional mode
      - 14,187
      - 3,635 (3,657 delay cells)
      - 2,406 (1,986 delay cells)
      - 3,160
+     - 2,620
    * - hold buffers, shift mode
      - 499
      - 3,635 (2,855 on the transmit words)
      - 216 (none on the words)
      - 195
+     - none
    * - electrical repair and ties
      - 13,890
      - 15,877
      - 16,226
      - 10,873
+     - 9,041
    * - setup repair
      - 2,252
      - 797
      - 273
      - 1,460 (21 gates it rebuilt)
+     - 1,060 (41 gates it rebuilt)
    * - clock cells, forwarded clocks, ports, scan
      - 2,000
      - 2,277
      - 2,272
      - 2,457
+     - 2,459
    * - total
      - 32,828
      - 26,221
      - 21,393
      - 18,145
+     - 15,180
 
 Sign-off counts the synthesized cells without buffers and ties against the planned figure of
 the limits and passes up to 1.5 times it. Its size check reports the lane as 13,292 cells
@@ -856,6 +864,37 @@ placement estimate narrowly and buffers them again (2,480 buffers before the rem
 *Found.* Routed, on the layout of commit 349f098: 10,873 cells and 859.3 um2 of electrical repair, against 16,226 and 1,516.5 um2 on
 be9de6f's.
 
+The cause read a third time, the fix and its cost below were added after the layout of commit
+349f098; the plan's review did not see them.
+
+*Cause, read a third time.* On the placement of 349f098's flow, repair_design put 5,778
+buffers back after the removal. 1,971 of them hung straight off a scan flop's output and 1,489
+off an inverter's: the driver kept its near load, often the next flop's scan input, and the
+buffer beside it drove a net of 90 to 120 um to the far loads. The flow barred every scan flop
+(``SDF*``) from sizing, so that scan flops come only from the scan step, and repair_design
+mends a net that breaks a limit by buffering rather than by sizing its driver. Without its
+buffer, the SDFHx1 of ``u_bank_store.u_group_3.slot_data_1[113]`` drove its net at 376 ps at
+SS against the 320 ps limit; an SDFHx2 drove it at 215 ps and an SDFHx3 at 171 ps.
+
+*Fix.* From placement on, release 1.2 lets scan flops take the sizes SDFHx1 to SDFHx4, which
+keep their pins and function (SDFL stays barred, and so do SLVT cells on the data paths behind
+the tree). In the removal step, before repair_design, each net that breaks a slew or load limit
+tries the larger sizes of its driver's own kind, smallest first, and keeps the first that
+meets the net's limits; repair_design buffers the rest (``size_weak_drivers`` in
+``flow/link_bank/unbuffer.tcl``). A buffer takes five sites; a flop one size larger one site
+more, two sizes two, SDFHx4 six.
+
+*Cost.* The clock pins of SDFHx1 to SDFHx3 load the trees alike (0.44 to 0.45 fF at SS);
+SDFHx4 loads them with 0.58 fF, on 675 flops. A larger flop launches a little earlier, so hold
+has less in hand on its paths. Sizing has no limit of its own beyond the net's slew and load.
+
+*Found.* On the layout of commit cfdf609 the three removal steps sized 2,059, 1,574 and 1,606
+drivers up, 2,933 of the top's 16,185 scan flops are larger than x1 (5 on 349f098's layout), and electrical repair fell to 9,041
+cells (706.9 um2); functional hold cells fell to 2,620 and the setup repair after the tree to
+1,019. The first build of this fix (commit 94f4f37) gave the stages behind the tree release
+1.2's list of barred cells without the SLVT bar of the data paths, and setup and hold repair
+put 1,271 SLVT cells more on data paths; commit cfdf609 restored the bar.
+
 Shift-mode hold of the receive and transmit words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -920,30 +959,35 @@ Expected totals against the goals
      - Found, c493b8a
      - Found, be9de6f
      - Found, 349f098
+     - Found, cfdf609
    * - placed cells, at most 64,000
      - 80,351
      - some 71,500
      - 74,269 (not met)
      - 69,441 (not met)
      - 66,284 (not met)
+     - 63,262 (met)
    * - cell area, at most 11,000 um2
      - 12,111.2
      - some 11,400
      - 11,664.2 (not met)
      - 11,340.5 (not met)
      - 10,880.4 (met)
+     - 10,751.3 (met)
    * - power on the workload, at most 172.5 mW
      - 174.4 (estimate)
      - some 160 (estimate)
      - 160.2 (estimate, met)
      - 159.14 (estimate, met)
      - 158.50 (estimate, met)
+     - 158.37 (estimate, met)
 
 The expected column was written before the first release layout. After attempt 16 the area
-goal is met and the cell goal stays open: the layout of 349f098 adds 18,145 cells, of which
-10,873 are electrical repair on long nets, 3,355 hold cells and 1,365 setup repair on the
-transmit words. Attempts 12 to 15 ran the flow from working copies at 8 threads and were not
-committed as a layout; their figures name no commit and were not signed off.
+goal was met and the cell goal still open: the layout of 349f098 added 18,145 cells, of which
+10,873 electrical repair on long nets, 3,355 hold cells and 1,365 setup repair on the transmit
+words. Attempt 18, the layout of commit cfdf609, meets both: it adds 15,180 cells, of which
+9,041 electrical repair, 2,620 hold cells and 1,019 setup repair. Attempts 12 to 15 and 17 ran
+the flow from working copies at 8 threads, or were stopped, and were not signed off.
 
 Attempts
 ~~~~~~~~
@@ -1029,3 +1073,15 @@ Attempts
        the global routes)
      - the layout of commit 349f098: 66,284 placed cells, 10,880.4 um2; the cell goal still
        missed
+   * - 17
+     - as 16, with weak drivers sized up before repair_design buffers their nets, scan flops
+       free to take the sizes SDFHx1 to SDFHx4 (section Electrical repair at placement, cause
+       read a third time); commit 94f4f37
+     - 63,294 placed cells, 10,744.6 um2, extracted setup +99.4 ps and hold +15.0 ps in the
+       final stage's report; but the stages behind the tree lost the SLVT bar of the data
+       paths (SLVT 4.2% of the top's own cells against 2.1%), and the release run begun on it
+       was stopped
+   * - 18
+     - as 17, with the SLVT bar behind the tree restored
+     - the layout of commit cfdf609: 63,262 placed cells, 10,751.3 um2, extracted setup
+       +107.7 ps and hold +14.9 ps in the final stage's report; both goals met

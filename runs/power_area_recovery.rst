@@ -6,11 +6,11 @@ Release 1.2 lays out release 1.1's function again and gives back cells that clos
 copy with one more patch, ``release_1.2/01_memory_clock_gates.patch``, synthesized by the same
 script (``make r12-synth``); the layout runs the top's own stages in ``build/link_bank_r12``
 with the settings of ``flow/release_1.2.mk``. The lane, its views, the outline, ports, pins and
-pin order are release 1.1's. Figures of release 1.2 are from the layout of commit 349f098
-(built at 8 threads in a fresh clone whose build folder started empty, the same final DEF as
-the working copy's) and from its recording run, unless named otherwise; the columns be9de6f
-and c493b8a give the layouts of the two release runs, and release 1.1's figures come from its
-sign-off at d3a6c04. Power rests on the memories' typical-only views and is an estimate.
+pin order are release 1.1's. Figures of release 1.2 are from the layout of commit cfdf609
+(built at 8 threads in the release clone) and from its release and recording runs, unless
+named otherwise; the columns 349f098, be9de6f and c493b8a give earlier layouts, and release
+1.1's figures come from its sign-off at d3a6c04. Power rests on the memories' typical-only
+views and is an estimate.
 
 Groups, causes and fixes
 ------------------------
@@ -51,6 +51,18 @@ are estimated at the routed 20.0 ohm/um in place of the platform's 32.3. Electri
 from 16,226 cells and 1,516.5 um2 to 10,873 cells and 859.3 um2 on the layout of commit
 349f098. Limits, margins and derates are as before.
 
+Read a third time on 349f098's placement, 1,971 of the 5,778 buffers that repair_design put
+back hung straight off a scan flop and 1,489 off an inverter, each driving a net of 90 to
+120 um to the far loads while the driver kept its near one. The flow barred scan flops from
+sizing, so repair_design buffered: without its buffer the SDFHx1 of
+``u_bank_store.u_group_3.slot_data_1[113]`` drove its net at 376 ps at SS against the 320 ps
+limit, an SDFHx2 at 215 ps. From placement on, scan flops may now take the sizes SDFHx1 to
+SDFHx4 (same pins and function; SDFL and the SLVT cells stay barred on data paths behind the
+tree), and before repair_design each net that breaks a limit tries its driver's larger sizes
+of the same kind (``size_weak_drivers``, ``flow/link_bank/unbuffer.tcl``). The three removal
+steps sized 2,059, 1,574 and 1,606 drivers; 2,933 of the 16,185 scan flops are now larger than
+x1. Electrical repair fell to 9,041 cells and 706.9 um2 on the layout of commit cfdf609.
+
 *Memory power.* The memories' view charges 1.3355 pJ of clock-pin energy on every clk_fr edge
 whether or not an access is enabled, 21.4 mW for the 16 memories on the workload of release
 1.1. Each SRAM wrapper now gates its macro's clock with its chip enable (an ICG; enable high
@@ -82,8 +94,8 @@ Cells by kind
 -------------
 
 ``make r12-added-cells`` counts the cells that the layout added to the synthesized top, by the
-names that each step gives them (``excerpts/added_cells_release_1.2.txt`` for 349f098,
-``excerpts/added_cells_release_1.2_be9de6f.txt`` and ``_c493b8a.txt`` for the earlier layouts; release 1.1's are
+names that each step gives them (``excerpts/added_cells_release_1.2.txt`` for cfdf609,
+``excerpts/added_cells_release_1.2_349f098.txt``, ``_be9de6f.txt`` and ``_c493b8a.txt`` for the earlier layouts; release 1.1's are
 release 1.0's, ``excerpts/added_cells_release_1.0.txt``, since its ECO added only 46 logic
 cells).
 
@@ -95,64 +107,75 @@ cells).
      - Release 1.2, c493b8a
      - Release 1.2, be9de6f
      - Release 1.2, 349f098
-     - of which in the bank store, be9de6f and 349f098
+     - Release 1.2, cfdf609
+     - of which in the bank store, be9de6f, 349f098 and cfdf609
    * - hold, functional mode
      - 14,187
      - 3,635
      - 2,406
      - 3,160
-     - 1,747 and 2,212 (11,146 before)
+     - 2,620
+     - 1,747, 2,212 and 1,923 (11,146 before)
    * - hold, shift mode
      - 499
      - 3,635
      - 216
      - 195
-     - 140 and 93
+     - none
+     - 140, 93 and none
    * - electrical repair and ties
      - 13,890
      - 15,877
      - 16,226
      - 10,873
-     - 6,261 and 4,339
-   * - setup repair (349f098: with 21 gates that it rebuilt)
+     - 9,041
+     - 6,261, 4,339 and 4,081
+   * - setup repair (349f098 and cfdf609: with 21 and 41 gates that it rebuilt)
      - 2,252
      - 797
      - 273
      - 1,460
-     - 6 and 13
+     - 1,060
+     - 6, 13 and 12
    * - clock trees, script's clock cells, forwarded clocks
      - 1,100
      - 1,254
      - 1,249
      - 1,405
-     - 472 and 513
+     - 1,408
+     - 472, 513 and 644
    * - port buffers, scan
      - 900
      - 1,023
      - 1,023
      - 1,052
-     - 13 and 15
+     - 1,051
+     - 13, 15 and 13
    * - added in all
      - 32,828
      - 26,221
      - 21,393
      - 18,145
-     - 8,639 and 7,185
+     - 15,180
+     - 8,639, 7,185 and 6,673
    * - placed cells of the top
      - 80,351
      - 74,269
      - 69,441
      - 66,284
+     - 63,262
      -
    * - cell area
      - 12,111.2 um2
      - 11,664.2 um2
      - 11,340.5 um2
      - 10,880.4 um2
+     - 10,751.3 um2
      -
 
 On the layout of 349f098 the paths that lost their repair buffers are faster, and functional
-hold cells rose from 2,406 to 3,160; they were not counted by the pin they end on. Hold cells by
+hold cells rose from 2,406 to 3,160; on cfdf609's they fell to 2,620, and the shift step added
+none. Neither was counted by the pin its hold cells end on. Hold cells by
 the pin they end on, release 1.1, c493b8a and be9de6f: write data of the
 memories 7,888, 1,825 and 1,773; scan inputs 3,388, 682 and 594; lane inputs 1,606, 1,130 and
 none; register D pins 700, 531 and 191; the transmit words (their output ports and port
@@ -215,7 +238,8 @@ clock-pin energy on every edge (the 16 memories drew 9.37 mW in both runs). On c
 layout the combinational part grew by 0.54 mW with the shift-mode hold buffers on the
 transmit words, which switch in functional mode too; be9de6f's layout no longer has them. On
 349f098's layout the combinational part falls by 0.78 mW with the repair buffers taken out, and
-the clock part rises by 0.15 mW.
+the clock part rises by 0.15 mW. The layout of cfdf609 draws 158.37 mW in all in its recording
+run; its parts were not yet taken from the report when this record was written.
 
 Timing and clocks
 -----------------
@@ -228,46 +252,55 @@ Timing and clocks
      - Release 1.2, c493b8a
      - Release 1.2, be9de6f
      - Release 1.2, 349f098
+     - Release 1.2, cfdf609
    * - sign-off setup at SS, hold at FF (functional, shift)
      - +96.6 ps, +13.8 ps, +11.3 ps
      - +10.6 ps, +12.6 ps, +12.6 ps
      - +96.0 ps, +10.5 ps, +10.5 ps
      - +45.1 ps, +11.8 ps, +11.8 ps
+     - +100.8 ps, +10.7 ps (worst of both modes)
    * - flat timing, setup at SS, hold at FF (functional, shift)
      - +71 ps, +14 ps, +11 ps
      - +5 ps, +13 ps, +13 ps
      - +71 ps, +12 ps, +12 ps
      - +26 ps, +15 ps, +15 ps
+     - +71 ps, +15 ps, +14 ps
    * - insertion at SS, clk_ln, clk_fr, clk_q
      - 519.2, 519.9, 537.2 ps
      - 545.2, 537.4, 544.0 ps
      - 545.3, 536.8, 544.8 ps
      - 535.2, 551.2, 560.6 ps
+     - 533.3, 527.7, 534.5 ps
    * - insertion at FF
      - 321.7, 332.6, 344.1 ps
      - 341.5, 342.3, 345.2 ps
      - 341.6, 341.8, 345.4 ps
      - 335.3, 344.1, 354.9 ps
+     - 329.5, 335.5, 345.0 ps
    * - skew within clk_fr at SS and FF, memories counted
      - 54.3, 35.0 ps
      - 74.7, 45.9 ps
      - 69.9, 41.3 ps
      - 99.0, 63.6 ps
+     - 84.6, 56.6 ps
    * - memories against the top's registers, mean, SS and FF
      - 6.8 and 7.5 ps after
      - 34.4 and 18.8 ps ahead
      - the same tree; not measured again
      - 41.4 and 19.4 ps ahead
+     - not measured again
    * - worst crossing skew at SS (clk_q to clk_fr, into the memories)
      - 35.4 ps
      - 45.8 ps
      - 46.3 ps
      - 53.0 ps
+     - 70.0 ps
 
 The clock figures are those of the own checks (``make clock-figures``) on each layout, all
 inside the 570 and 680 ps insertion targets. The skew within clk_fr at SS stayed inside the
-flow's 90 ps aim on the earlier layouts; on 349f098's it is 99.0 ps, 1.0 ps inside the
-specification's 100 ps and over the aim. The tree of its clock step, built on the placement
+flow's 90 ps aim on the earlier layouts; on 349f098's it was 99.0 ps, 1.0 ps inside the
+specification's 100 ps and over the aim, and on cfdf609's it is 84.6 ps again, with the worst
+crossing skew (clk_q to clk_fr) at 70.0 ps. The tree of its clock step, built on the placement
 with fewer buffers, clocks its latest sinks in the frame receiver, the decoder and the replay
 ring (617.1, 614.3 and 609.7 ps in the layout tool's report, against 580.5 ps at most on
 be9de6f's); the cause within the tree was not traced. Setup at sign-off fell from +96.0 to
@@ -376,16 +409,22 @@ Later attempts ran the whole flow, or stopped at the clock step, from working co
      - 66,646 placed cells, 10,899.4 um2, extracted setup +100.0 ps and hold +11.5 ps in the
        final stage's report; attempt 16, with the removal after the global routes' setup
        repair too, became the layout of commit 349f098
+   * - 349f098's flow with weak drivers sized up before repair_design, scan flops free to
+       take the sizes SDFHx1 to SDFHx4 (attempt 17, commit 94f4f37)
+     - 63,294 placed cells, 10,744.6 um2, extracted setup +99.4 ps and hold +15.0 ps; but the
+       stages behind the tree got release 1.2's list of barred cells without the SLVT bar of
+       the data paths, and setup and hold repair put 1,271 SLVT cells more on them (4.2% of
+       the top's own cells). Its release run was stopped at the top; attempt 18, with the bar
+       restored, became the layout of commit cfdf609
 
-Met on the layout of commit 349f098: the cell area goal (10,880.4 um2 against 11,000 in the
-recording run), power and the die area. Not met: the placed-cell goal, 66,284 cells against
-64,000 (pending row in ``tb/pending``), after eleven attempts on committed layouts before
-and five more (implementation plan, section Power and area recovery). What holds it is the
-electrical repair on long nets (10,873 cells, most of them put back by repair_design for the
-slew and load limits), the hold
-cells (3,355, more than before since the paths that lost buffers are faster) and the setup
-repair on the transmit words (1,365 cells in the retiming strip); a copy of the decoder's
-write data register for each group and a floorplan that brings the replay ring and the decoder
-nearer their loads are left for a later release. Not checked: hold of the write data in the
+Met on the layout of commit cfdf609: both goals on cells, 63,262 placed cells against 64,000
+and 10,751.3 um2 against 11,000 um2, with power and the die area, after eighteen attempts
+(implementation plan, section Power and area recovery). The placed-cell goal was missed on
+349f098's layout by 2,284 cells; sizing weak drivers, the third reading of the electrical
+repair, gave back 3,022. What remains added is still most of all electrical repair on long
+nets (9,041 cells), then hold cells (2,620) and the setup repair on the transmit words (964
+cells in the retiming strip); a copy of the decoder's write data register for each group and a
+floorplan that brings the replay ring and the decoder nearer their loads are left for a later
+release. Not checked: hold of the write data in the
 memories' own model beyond the typical-only view; no equivalence proof for the four mutants
 argued to change no output.

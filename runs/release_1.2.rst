@@ -6,6 +6,108 @@ spent (run record Power and area recovery). Its top is signed off by
 ``signoff/link_bank_r12.toml``, which freezes release 1.1's ports, pins, pin order, outline
 and the M8 and M9 grid, and carries the goals on placed cells, cell area, power and die area.
 
+Layout of commit cfdf609
+------------------------
+
+Commits 94f4f37 and cfdf609 change release 1.2's flow once more: after the repairs' buffers
+with 600 ps or more of setup slack come out, each net that then breaks a slew or load limit
+first tries the larger sizes of its driver's own kind, and repair_design buffers only what
+sizing cannot mend; from placement on, scan flops may take the sizes SDFHx1 to SDFHx4 (run
+record Power and area recovery; implementation plan, section Electrical repair at placement
+and attempts 17 and 18). RTL, lane views, outline, pins, margins, derates and uncertainties are
+unchanged. 94f4f37 gave the stages behind the tree release 1.2's list of barred cells without
+the SLVT bar of the data paths; cfdf609 restored it.
+
+The release clone is a clone of this repository kept for release runs, with a clean work
+tree, pulled to cfdf609. Its build folder held the lane and releases 1.0 and 1.1, built there
+earlier from the same files, which the content stamps found current; make built release 1.2's
+top anew from synthesis at 8 threads (final DEF sha256 00d1134a39fd7a4c..., GDS and netlist in
+the run's folder). The recording run and the second release run ran in a second clone with a
+clean work tree, into whose build folder the release clone's builds were copied unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the layout of cfdf609
+     - Result
+   * - ``make -j3 -k THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release signoff`` in the
+       release clone at cfdf609, from 23:16 UTC (``excerpts/release_run_cfdf609.txt``)
+     - lane: SIGNOFF PASS under the release bars, 27 checks, record passing. Top: by 03:10
+       UTC 23 checks passed (lock, size, structure, design, bench, coverage, placement,
+       frozen, crossings, equiv, rtl, gatesim, mutants, electrical, parasitics, slack,
+       corners, grid, drc, power, lvs, ir, macros) and none failed; routing, clocks, sdc,
+       constrained, exceptions, goals and record were still running when this record was
+       written. Its record check compares with the rows of 349f098's layout, whose setup
+       slack (+45.1 ps) is not within 2% of the period of this layout's +100.8 ps, so it is
+       expected to fail there; the second release run below carries the renewed rows
+   * - own checks of that run (``excerpts/own_checks_cfdf609.txt``)
+     - all pass: flat timing setup +71 ps (functional, SS), hold +15 ps (functional, FF) and
+       +14 ps (shift, FF); scan shift, 8 top chains and the lane's, 45,193 flops, forwarded
+       clocks low throughout shift; four-state reset; SLVT 2.2% of the top's own cells (1,387
+       of 63,262); read latency 35,000 ps, spread 0, 180 reads across the deskew range; clock
+       figures below
+   * - ``signoff run signoff/link_bank_r12.toml --record --only
+       bench,size,placement,routing,slack,power,constrained,exceptions -j 6`` in the second
+       clone, with the lane's sign-off report of the release run, 23:37 to 02:28 UTC
+     - 8 checks pass; 15 figures written to ``runs/signoff.csv`` (commit c414c26): cell area
+       10,751.3 um2, power 158.37 mW with the lanes (estimate), setup +100.8 ps, hold
+       +10.7 ps, wire length 1.769 m, 92,100 timed endpoints, 5 exceptions, no excepted
+       endpoint (``excerpts/record_run_cfdf609.txt``)
+   * - ``make -j3 -k THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release signoff`` in the
+       second clone at c414c26 (cfdf609 with the renewed record), nothing rebuilt, from
+       02:41 UTC
+     - running when this record was written: the lane's sign-off had passed 18 checks, the
+       top's 17 (routing among them) and none had failed
+   * - ``make THREADS=8 release-hashes`` in the release clone at bc9e7d5, whose files for
+       releases 1.0 and 1.1 are cfdf609's
+     - RELEASE HASHES PASS: releases 1.0 and 1.1 rebuilt with the signed-off DEF, GDS and
+       netlist (``excerpts/release_hashes_bc9e7d5.txt``)
+   * - ``make THREADS=8 handoff``
+     - not yet run on this layout (349f098's views passed, ``excerpts/handoff_349f098.txt``)
+   * - CI, fresh clone of cfdf609, empty HOME, 4 threads, beside the release and recording
+       runs
+     - 10 passed, 0 failed in 1,063 s (``excerpts/ci_cfdf609.txt``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of cfdf609
+     - Layout of 349f098
+   * - placed cells, goal at most 64,000
+     - 63,262, met
+     - 66,284, not met
+   * - cell area, goal at most 11,000 um2
+     - 10,751.3 um2, met
+     - 10,880.4 um2, met
+   * - power on the workload, goal at most 172.5 mW
+     - 158.37 mW (estimate), met
+     - 158.50 mW (estimate), met
+   * - sign-off setup at SS, hold at FF
+     - +100.8 ps, +10.7 ps
+     - +45.1 ps, +11.8 ps
+   * - flat timing: setup at SS, hold at FF (functional and shift)
+     - +71 ps, +15 and +14 ps
+     - +26 ps, +15 ps
+   * - clock insertion at SS, clk_ln, clk_fr, clk_q
+     - 533.3, 527.7, 534.5 ps
+     - 535.2, 551.2, 560.6 ps
+   * - skew within a clock, between clocks, SS and FF
+     - 84.6 and 70.0 ps; 56.6 and 44.0 ps
+     - 99.0 and 53.0 ps; 63.6 and 31.1 ps
+
+The skew within clk_fr at SS is back inside the flow's 90 ps aim (84.6 ps); the worst skew
+between clocks, clk_q to clk_fr into the memories, rose from 53.0 to 70.0 ps at SS, inside the
+aim. Sign-off setup rose from +45.1 to +100.8 ps, so the record of 349f098's layout no longer
+held within 2% of the period, and the recording run renewed it.
+
+Runs stopped on the way: the release run of e951147 (349f098's layout), from 21:40 UTC, gave
+SIGNOFF PASS at the lane under the release bars (27 checks) and was stopped at 22:25 UTC during
+the top's sign-off once a working copy of the new flow met both goals, since the top would have
+failed on the pending placed-cell goal. The release run of 94f4f37 gave SIGNOFF PASS at the lane
+and was stopped at 23:15 UTC with the top's sign-off half done (every check so far passing) when
+the SLVT cells on its data paths were found; its recording run was stopped with it.
+
 Layout of commit 349f098
 ------------------------
 

@@ -185,6 +185,24 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 0
      - 158.50 mW with the lanes (estimate), 10,880.4 um2, 66,284 placed
+   * - `release_1.2`_
+     - top, layout of cfdf609, recording run on the release clone's build
+     - 8 checks pass; 15 figures written to runs/signoff.csv (c414c26); own checks and CI pass
+     - +100.8
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 158.37 mW with the lanes (estimate), 10,751.3 um2, 63,262 placed
+   * - `release_1.2`_
+     - both levels, commit cfdf609, release clone, release bars
+     - lane SIGNOFF PASS; top 23 checks passed, none failed, seven running when written
+     - +100.8
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - second release run at c414c26 running when written
 
 .. _closure: closure.rst
 .. _release_1.0: release_1.0.rst

@@ -21,26 +21,24 @@ margin; scan chains pass the flops of one clock gate before the next; the receiv
 transmit words keep no hold budget in shift mode, where every forwarded clock is held low
 (`constraints/link_bank/shift_words_release_1.2.sdc`); each SRAM wrapper gates its macro's
 clock with the chip enable, since the memories' view charges the clock pin's energy on every
-edge (RTL patch `release_1.2/`); and the layout tool's repair buffers on paths with 600 ps or
+edge (RTL patch `release_1.2/`); the layout tool's repair buffers on paths with 600 ps or
 more of setup slack come out after placement and after the setup repairs of the clock and
-route steps, with repair_design buffering what the slew and load limits then need
+route steps; and before repair_design buffers what the slew and load limits then need, each
+weak driver tries the larger sizes of its own kind, scan flops included
 (`flow/link_bank/unbuffer.tcl`). The lane, outline, ports, pins and pin order are release
-1.1's, so the top is a drop-in replacement. The layout of commit 349f098 adds 18,145 cells
-(32,828 in release 1.1). It meets the goals on cell area (10,880.4 um2 against 11,000), power
-and die area; the goal on placed cells is not met, 66,284 against 64,000 after sixteen
-attempts, held by the electrical repair of long nets (10,873 cells), the hold cells (3,355) and
-the setup repair on the transmit words (1,365), and stays a pending row.
+1.1's, so the top is a drop-in replacement. The layout of commit cfdf609 adds 15,180 cells
+(32,828 in release 1.1) and meets every goal: 63,262 placed cells against 64,000, 10,751.3 um2
+of cells against 11,000, 158.37 mW on the workload against 172.5 (an estimate), and release
+1.0's die area.
 
-**Release 1.2 is not signed off.** Its goal on placed cells is a pending row, which the release
-bars count as open. The layout of 349f098 has a recording run (8 checks pass, 10,880.4 um2,
-158.50 mW, +45.1 and +11.8 ps), the own checks, the release hashes, hand-off views and CI
-passing (`runs/release_1.2.rst`), but no
-release run yet: the one started on the layout before it (b5b2de7, be9de6f's layout) was killed
-by the kernel's out-of-memory handler while this layout's runs shared the machine. The skew
-within clk_fr at SS is 99.0 ps, inside the specification's 100 ps by 1.0 ps and over the
-flow's own 90 ps aim. The release run of commit be9de6f, the layout before, gave SIGNOFF PASS
-at the lane (27 checks), every own check passing, and SIGNOFF FAIL at the top on goals (then
-two pending rows) and record only.
+**Release 1.2 is not yet signed off.** Its layout of commit cfdf609 has a release run in the
+release clone in which the lane gave SIGNOFF PASS under the release bars (27 checks) and the
+top had passed 23 checks and failed none when this README was written, with routing, clocks,
+sdc, constrained, exceptions, goals and record still running; its record check compares with
+the rows of the layout before, whose setup slack is 55.7 ps lower, and is expected to fail.
+The recording run of the same build renewed `runs/signoff.csv` (commit c414c26: 8 checks
+pass), and a second release run at c414c26 was running. Every own check passes on the layout
+of cfdf609, and CI passes at cfdf609 (`runs/release_1.2.rst`).
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
 ECO on release 1.0's routed top (`runs/eco_fault_injection.rst`) and stays signed off as
@@ -52,39 +50,38 @@ recorded in `runs/release_1.1.rst`: SIGNOFF PASS at the lane (27 checks) and at 
 releases 1.0 and 1.1 with the current flow and compares them with the hashes of the signed-off
 ones (`runs/release_1.0.sha256`, `runs/release_1.1.sha256`; a GDS with its header times zeroed).
 
-Open: a release run of release 1.2's layout of 349f098; its goal on placed cells; the skew
-within clk_fr at SS, 1.0 ps inside the specification; the top's own cells exceed the
-specification's planned 38,000 (the size check passes); power and memory timing rest on
-typical-only SRAM views (estimates).
+Open: the verdicts of the two release runs of cfdf609's layout; its hand-off views (built only
+for 349f098's layout); the top's own cells exceed the specification's planned 38,000 (the size check
+passes); power and memory timing rest on typical-only SRAM views (estimates).
 
 RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded clocks (commit
 58eeeec); release 1.1 changes it only through `eco/`, release 1.2 through `release_1.2/` on top.
 
-Figures of release 1.2 come from its layout of commit 349f098 (a fresh clone's build, the
-same final DEF as the working copy of the last attempt), the recording run of its sign-off in
-that clone and the own checks on the working copy, unless a row names another. Release 1.1's
-figures are those of its sign-off at d3a6c04.
+Figures of release 1.2 come from its layout of commit cfdf609, built at 8 threads in the
+release clone: its release run there (sign-off and own checks) and the recording run of the
+same build (`runs/release_1.2.rst`), unless a row names another. Release 1.1's figures are
+those of its sign-off at d3a6c04.
 
 | Target | Limit | Release 1.2 | Release 1.1 (d3a6c04) | Run |
 |---|---|---|---|---|
-| Placed cells of the top | at most 64,000 (goal) | 66,284, not met (pending; 69,441 at be9de6f, 74,269 at c493b8a) | 80,351 | `make r12-added-cells`, sign-off `goals` |
-| Cell area of the top | at most 11,000 um2 (goal) | 10,880.4 um2, met (11,340.5 at be9de6f, 11,664.2 at c493b8a) | 12,111.2 um2 | sign-off `placement` |
-| Power on the workload | at most 172.5 mW (goal) | 158.50 mW (estimate; 159.14 at be9de6f) | 174.4 mW (estimate) | sign-off `power` (recording run) |
-| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +45.1 ps, +11.8 ps | +96.6 ps, +11.3 ps | top sign-off `slack` (recording run) |
-| Hold cells added, functional and shift | none | 3,160 and 195 (2,406 and 216 at be9de6f) | 14,187 and 499 | `make r12-added-cells` |
+| Placed cells of the top | at most 64,000 (goal) | 63,262, met (66,284 at 349f098, 69,441 at be9de6f) | 80,351 | `make r12-added-cells`, sign-off `goals` |
+| Cell area of the top | at most 11,000 um2 (goal) | 10,751.3 um2, met (10,880.4 at 349f098, 11,340.5 at be9de6f) | 12,111.2 um2 | sign-off `placement` |
+| Power on the workload | at most 172.5 mW (goal) | 158.37 mW (estimate; 158.50 at 349f098) | 174.4 mW (estimate) | sign-off `power` |
+| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +100.8 ps, +10.7 ps (+45.1 and +11.8 at 349f098) | +96.6 ps, +11.3 ps | top sign-off `slack` |
+| Hold cells added, functional and shift | none | 2,620 and none (3,160 and 195 at 349f098) | 14,187 and 499 | `make r12-added-cells` |
 | Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run of be9de6f; the function is unchanged since) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
-| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (release runs of be9de6f and b5b2de7; the lane is unchanged) | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | no release run of 349f098's layout yet; recording run 8 checks pass, 10,880.4 um2, 158.50 mW, +45.1 and +11.8 ps; be9de6f: SIGNOFF FAIL, 30 passed, goals (pending) and record failed | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
-| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (release run of be9de6f); not run on 349f098's layout | - | sign-off `frozen` |
-| Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 535.2, 551.2, 560.6 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
-| Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 99.0 ps (clk_fr; over the 90 ps aim, inside the specification), 53.0 ps; 69.9 and 46.3 at be9de6f | 54.3 ps, 41.2 ps | `make clock-figures` |
-| Flat timing, both modes, SS and FF | 0 ps | setup +26 ps, hold +15 ps (both modes) | setup +71 ps, hold +11 ps | `make flat-timing` |
-| Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 2.1% of the top's own cells (1,380 of 66,284) | pass, pass, 1.3% | own checks |
-| Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (fresh clone of 349f098, empty build folder) | - | `make release-hashes` |
-| Hand-off views | view checks pass | pass, manifest of 349f098, clean work tree | pass | `make handoff` |
-| CI | passes, about 20 minutes | 10 passed, 0 failed, 970 s (4 threads, fresh clone of 349f098) | 10 passed, 522 s | `make ci` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run of cfdf609) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (release run of cfdf609; the lane is unchanged since release 1.0) | SIGNOFF PASS, 27 checks | lane sign-off |
+| Top: sign-off | SIGNOFF PASS | release run of cfdf609: 23 checks passed, none failed, seven still running when written (record expected to fail against the earlier rows); recording run 8 checks pass, 10,751.3 um2, 158.37 mW, +100.8 and +10.7 ps; second release run at c414c26 running | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
+| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (release run of cfdf609) | - | sign-off `frozen` |
+| Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 533.3, 527.7, 534.5 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
+| Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 84.6 ps (clk_fr; 99.0 at 349f098), 70.0 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
+| Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +15 ps (functional), +14 ps (shift) | setup +71 ps, hold +11 ps | `make flat-timing` |
+| Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 2.2% of the top's own cells (1,387 of 63,262) | pass, pass, 1.3% | own checks |
+| Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (release clone at bc9e7d5, whose flow for releases 1.0 and 1.1 equals cfdf609's) | - | `make release-hashes` |
+| Hand-off views | view checks pass | not yet built from cfdf609's layout; pass at 349f098 (manifest of 349f098) | pass | `make handoff` |
+| CI | passes, about 20 minutes | 10 passed, 0 failed, 1,063 s (4 threads, fresh clone of cfdf609) | 10 passed, 522 s | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing and power views.
 
