@@ -32,14 +32,15 @@ clean work tree, into whose build folder the release clone's builds were copied 
      - Result
    * - ``make -j3 -k THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release signoff`` in the
        release clone at cfdf609, from 23:16 UTC (``excerpts/release_run_cfdf609.txt``)
-     - lane: SIGNOFF PASS under the release bars, 27 checks, record passing. Top: by 03:10
-       UTC 23 checks passed (lock, size, structure, design, bench, coverage, placement,
-       frozen, crossings, equiv, rtl, gatesim, mutants, electrical, parasitics, slack,
-       corners, grid, drc, power, lvs, ir, macros) and none failed; routing, clocks, sdc,
-       constrained, exceptions, goals and record were still running when this record was
-       written. Its record check compares with the rows of 349f098's layout, whose setup
-       slack (+45.1 ps) is not within 2% of the period of this layout's +100.8 ps, so it is
-       expected to fail there; the second release run below carries the renewed rows
+     - lane: SIGNOFF PASS under the release bars, 27 checks, record passing. Top: 27 checks
+       passed (lock, size, structure, design, bench, coverage, placement, frozen, crossings,
+       equiv, rtl, gatesim, mutants, electrical, parasitics, slack, corners, grid, drc, power,
+       lvs, ir, macros, exceptions, clocks, constrained, sdc) and none failed; then, at 03:23
+       UTC with the routing check still running, the kernel's out-of-memory handler killed
+       the sign-off (16.8 GB) while the second release run shared the machine. No verdict;
+       routing, goals and record did not finish. Its record check would have compared with
+       the rows of 349f098's layout, whose setup slack is not within 2% of the period of this
+       layout's
    * - own checks of that run (``excerpts/own_checks_cfdf609.txt``)
      - all pass: flat timing setup +71 ps (functional, SS), hold +15 ps (functional, FF) and
        +14 ps (shift, FF); scan shift, 8 top chains and the lane's, 45,193 flops, forwarded
@@ -56,14 +57,18 @@ clean work tree, into whose build folder the release clone's builds were copied 
    * - ``make -j3 -k THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release signoff`` in the
        second clone at c414c26 (cfdf609 with the renewed record), nothing rebuilt, from
        02:41 UTC
-     - running when this record was written: the lane's sign-off had passed 18 checks, the
-       top's 17 (routing among them) and none had failed
+     - running when this record was written, alone on the machine after 03:23 UTC: the lane's
+       sign-off gave SIGNOFF PASS under the release bars (27 checks, record passing); the
+       top's had passed 5 checks and failed none; its routing check alone took 2.8 hours in
+       the recording run
    * - ``make THREADS=8 release-hashes`` in the release clone at bc9e7d5, whose files for
        releases 1.0 and 1.1 are cfdf609's
      - RELEASE HASHES PASS: releases 1.0 and 1.1 rebuilt with the signed-off DEF, GDS and
        netlist (``excerpts/release_hashes_bc9e7d5.txt``)
-   * - ``make THREADS=8 handoff``
-     - not yet run on this layout (349f098's views passed, ``excerpts/handoff_349f098.txt``)
+   * - ``make THREADS=8 handoff`` in the release clone at 23a3182 (records only after
+       cfdf609)
+     - view checks pass; the manifest names commit 23a3182 and a clean work tree; only the
+       top's views were rebuilt (``excerpts/handoff_23a3182.txt``)
    * - CI, fresh clone of cfdf609, empty HOME, 4 threads, beside the release and recording
        runs
      - 10 passed, 0 failed in 1,063 s (``excerpts/ci_cfdf609.txt``)
@@ -147,7 +152,8 @@ that of the working copy of attempt 16 (sha256 54d44fb06baec170...).
    * - ``make release-hashes`` in the fresh clone
      - RELEASE HASHES PASS: releases 1.0 and 1.1 rebuilt with the signed-off DEF, GDS and
        netlist (``excerpts/release_hashes_349f098.txt``)
-   * - ``make THREADS=8 handoff`` in a second fresh clone, build folder empty
+   * - ``make THREADS=8 handoff`` in the release clone at 23a3182 (records only after
+       cfdf609) in a second fresh clone, build folder empty
      - view checks pass; the manifest names commit 349f098 and a clean work tree
        (``excerpts/handoff_349f098.txt``)
    * - CI, fresh clone, empty HOME, 4 threads

@@ -196,7 +196,7 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 158.37 mW with the lanes (estimate), 10,751.3 um2, 63,262 placed
    * - `release_1.2`_
      - both levels, commit cfdf609, release clone, release bars
-     - lane SIGNOFF PASS; top 23 checks passed, none failed, seven running when written
+     - lane SIGNOFF PASS; top 27 checks passed, none failed, killed (memory) during routing
      - +100.8
      - 0
      - +10.7

@@ -33,11 +33,11 @@ of cells against 11,000, 158.37 mW on the workload against 172.5 (an estimate), 
 
 **Release 1.2 is not yet signed off.** Its layout of commit cfdf609 has a release run in the
 release clone in which the lane gave SIGNOFF PASS under the release bars (27 checks) and the
-top had passed 23 checks and failed none when this README was written, with routing, clocks,
-sdc, constrained, exceptions, goals and record still running; its record check compares with
-the rows of the layout before, whose setup slack is 55.7 ps lower, and is expected to fail.
-The recording run of the same build renewed `runs/signoff.csv` (commit c414c26: 8 checks
-pass), and a second release run at c414c26 was running. Every own check passes on the layout
+top passed 27 checks and failed none before the kernel's out-of-memory handler killed it at
+03:23 UTC with routing, goals and record unfinished, while a second release run shared the
+machine. The recording run of the same build renewed `runs/signoff.csv` (commit c414c26: 8
+checks pass); the second release run, at c414c26, was running alone when this was written
+(lane SIGNOFF PASS). Hand-off views of the layout pass (manifest of 23a3182). Every own check passes on the layout
 of cfdf609, and CI passes at cfdf609 (`runs/release_1.2.rst`).
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
@@ -50,8 +50,8 @@ recorded in `runs/release_1.1.rst`: SIGNOFF PASS at the lane (27 checks) and at 
 releases 1.0 and 1.1 with the current flow and compares them with the hashes of the signed-off
 ones (`runs/release_1.0.sha256`, `runs/release_1.1.sha256`; a GDS with its header times zeroed).
 
-Open: the verdicts of the two release runs of cfdf609's layout; its hand-off views (built only
-for 349f098's layout); the top's own cells exceed the specification's planned 38,000 (the size check
+Open: a release verdict for cfdf609's layout (top: routing, goals and record not yet finished
+under the release bars); the top's own cells exceed the specification's planned 38,000 (the size check
 passes); power and memory timing rest on typical-only SRAM views (estimates).
 
 RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded clocks (commit
@@ -73,14 +73,14 @@ those of its sign-off at d3a6c04.
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run of cfdf609) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
 | Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (release run of cfdf609; the lane is unchanged since release 1.0) | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | release run of cfdf609: 23 checks passed, none failed, seven still running when written (record expected to fail against the earlier rows); recording run 8 checks pass, 10,751.3 um2, 158.37 mW, +100.8 and +10.7 ps; second release run at c414c26 running | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
+| Top: sign-off | SIGNOFF PASS | release run of cfdf609: 27 checks passed, none failed, then killed by the out-of-memory handler during routing; recording run 8 checks pass, 10,751.3 um2, 158.37 mW, +100.8 and +10.7 ps; second release run at c414c26 running | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
 | Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (release run of cfdf609) | - | sign-off `frozen` |
 | Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 533.3, 527.7, 534.5 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
 | Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 84.6 ps (clk_fr; 99.0 at 349f098), 70.0 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
 | Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +15 ps (functional), +14 ps (shift) | setup +71 ps, hold +11 ps | `make flat-timing` |
 | Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 2.2% of the top's own cells (1,387 of 63,262) | pass, pass, 1.3% | own checks |
 | Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (release clone at bc9e7d5, whose flow for releases 1.0 and 1.1 equals cfdf609's) | - | `make release-hashes` |
-| Hand-off views | view checks pass | not yet built from cfdf609's layout; pass at 349f098 (manifest of 349f098) | pass | `make handoff` |
+| Hand-off views | view checks pass | pass, manifest of 23a3182 (layout of cfdf609), clean work tree | pass | `make handoff` |
 | CI | passes, about 20 minutes | 10 passed, 0 failed, 1,063 s (4 threads, fresh clone of cfdf609) | 10 passed, 522 s | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing and power views.
