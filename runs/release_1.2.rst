@@ -59,8 +59,11 @@ clean work tree, into whose build folder the release clone's builds were copied 
        02:41 UTC
      - running when this record was written, alone on the machine after 03:23 UTC: the lane's
        sign-off gave SIGNOFF PASS under the release bars (27 checks, record passing); the
-       top's had passed 5 checks and failed none; its routing check alone took 2.8 hours in
-       the recording run
+       top's had passed 19 checks by 04:40 UTC (equiv, crossings, rtl, placement, gatesim,
+       mutants, power, electrical, parasitics, slack, corners and drc among them) and failed
+       none, with routing, frozen, grid, lvs, ir, clocks, sdc, constrained, exceptions, goals
+       and record still running; its routing check alone took 2.8 hours in the recording
+       run, so no verdict was expected before the session's runs ended
    * - ``make THREADS=8 release-hashes`` in the release clone at bc9e7d5, whose files for
        releases 1.0 and 1.1 are cfdf609's
      - RELEASE HASHES PASS: releases 1.0 and 1.1 rebuilt with the signed-off DEF, GDS and
