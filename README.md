@@ -36,8 +36,9 @@ release clone in which the lane gave SIGNOFF PASS under the release bars (27 che
 top passed 27 checks and failed none before the kernel's out-of-memory handler killed it at
 03:23 UTC with routing, goals and record unfinished, while a second release run shared the
 machine. The recording run of the same build renewed `runs/signoff.csv` (commit c414c26: 8
-checks pass); the second release run, at c414c26, ran alone after that: lane SIGNOFF PASS (27 checks),
-top 19 checks passed and none failed by 04:40 UTC, routing and ten more unfinished. Hand-off views of the layout pass (manifest of 23a3182). Every own check passes on the layout
+checks pass); the second release run, at c414c26, ran alone after that: lane SIGNOFF PASS (27
+checks), top 19 checks passed and none failed by 04:40 UTC, routing and ten more unfinished.
+Hand-off views of the layout pass (manifest of 23a3182). Every own check passes on the layout
 of cfdf609, and CI passes at cfdf609 (`runs/release_1.2.rst`).
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
