@@ -779,12 +779,11 @@ now timed at ``tx_clk_N`` and meet it on every lane (`Port budgets`_).
      - +11.5 ps at FF in sign-off (shift, ``rst_q_n``), +13.9 ps in functional mode
      - Met.
    * - hold margin, release 1.2
-     - +10.5 ps at FF in sign-off, both modes, at a data memory's write data pin; flat timing
-       +12 ps
+     - +10.7 ps at FF in sign-off, both modes (layout of cfdf609); flat timing +15 ps
      - Met. Hold repair no longer pads ends that meet the flow's 15 ps margin.
    * - cell and area goals, release 1.2
-     - 69,441 placed cells against 64,000, 11,340.5 um2 against 11,000 (layout of be9de6f)
-     - Open (pending rows); the electrical repair of long nets holds both.
+     - 63,262 placed cells against 64,000, 10,751.3 um2 against 11,000 (layout of cfdf609)
+     - Met.
    * - shift-mode clock skew
      - 401 ps against 500 ps at SS
      - Met.
@@ -875,19 +874,19 @@ and transmit words have no hold budget at their pins, since the forwarded clocks
      - Release 1.2
      - Release 1.1
    * - placed cells, cell area
-     - 69,441, 11,340.5 um2
+     - 63,262, 10,751.3 um2
      - 80,351, 12,111 um2
    * - power on the workload (estimate)
-     - 159.14 mW (memories 9.4 mW)
+     - 158.37 mW
      - 174.4 mW (memories 23.7 mW)
    * - clock insertion at SS, clk_ln, clk_fr, clk_q
-     - 545.3, 536.8, 544.8 ps
+     - 533.3, 527.7, 534.5 ps
      - 519.2, 519.9, 537.2 ps
    * - skew within a clock, between clocks at SS
-     - 69.9 ps, 46.3 ps
+     - 84.6 ps, 70.0 ps
      - 54.3 ps, 41.2 ps
 
-The figures of release 1.2 are those of its layout of commit be9de6f (run record Release 1.2).
+The figures of release 1.2 are those of its layout of commit cfdf609 (run record Release 1.2).
 
 Hand-off views
 --------------

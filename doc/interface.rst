@@ -256,9 +256,10 @@ and clk_q (250 MHz), whose rising edges coincide with clk_ln rising edges. Times
 document are in ns at clk_ln port edges. A block reset sets the divider phase. When a is the
 first clk_ln edge at which rst_ln_n is sampled low, the divider is cleared at a + 2, clk_fr and
 clk_q rise together at a + 3, and from then on clk_fr rises every 2 ns and clk_q every 4 ns,
-during the reset and after it. rst_fr_n and rst_q_n do not touch the divider. In scan mode all
-three clocks are taken from scan_clk and every forwarded clock is held low. Shift mode is
-otherwise outside this specification.
+during the reset and after it. At power-up, with rst_ln_n low from the first clk_ln edge, the
+divider phase is free. rst_fr_n and rst_q_n do not touch the divider. In scan mode all three
+clocks are taken from scan_clk and every forwarded clock is held low. Shift mode is otherwise
+outside this specification.
 
 frame_time is an internal 16-bit count of clk_fr cycles that sets the upstream group grid and
 the due times. The block reset holds it at 0. When b is the last clk_ln edge at which rst_ln_n
@@ -328,9 +329,9 @@ lanes use the same scrambler, reset to all ones.
 A lane may be shifted by a bit offset o (0 to 63) and by whole words. Aligned word j is raw
 stream bits 64j + o to 64j + o + 63, so with o greater than 0 its last bit arrives in the next
 raw word. The block finds o by searching for MARKER = 64'h4B65_A7C3_1E9D_F082 after
-descrambling. It tries each offset for 80 words and then moves to the next, so alignment takes
-at most 5,120 clk_ln cycles while the training pattern is sent. The offset then holds until the
-next block reset.
+descrambling. It tries each offset for 80 words, starting at offset 1 and ending at offset 0, so
+alignment takes at most 5,120 clk_ln cycles while the training pattern is sent. The offset then
+holds until the next block reset.
 
 The training pattern repeats every 32 entries (64 words) and is sent on all lanes at the same
 time. Entry 0 is word0 = MARKER followed by word1 = ~MARKER, and entries 1 to 31 are zero. Every
@@ -343,10 +344,10 @@ The arrival edge T of a frame is the start of the clk_ln cycle in which the last
 word0 is on the rx_data port of the latest lane. The lanes of one frame may arrive at different
 times. For the same word, the cycles that deliver its last bit on the eight lanes may be at most
 29 ns apart (2 × DESKEW_DEPTH - 1). Within that range the skew does not change the latency.
-Beyond it the block delivers no frame. Up to 32 ns it still trains and sets trained, but the
-entries of the earliest lane are overwritten before they are read, so every frame fails its
-CRC and is discarded with ds_nak = 1, and ds_expected stays unchanged until a block reset and
-training within the range. From 33 ns training may not complete.
+Beyond it the block delivers no frame. Up to 32 ns it still trains and sets trained, but each
+entry of the earliest lane is overwritten by the one 30 ns later before it is read, so a frame
+is accepted only when its share on that lane equals that of the frame 30 ns later, and is
+otherwise discarded with ds_nak = 1. From 33 ns training may not complete.
 
 Downstream frame
 ----------------
@@ -519,7 +520,8 @@ the stored number. Current fields are sampled anew for every group sent, new or 
      - line_valid, bit 25 + i set when word-time i holds a line
      - stored
    * - [87:32]
-     - tag of the line in word-time i in bits [32+8i+7 : 32+8i]
+     - tag of the line in word-time i in bits [32+8i+7 : 32+8i], and 0 for a word-time without
+       a line
      - stored
    * - [95:88]
      - ds_expected, the sequence number of the next downstream frame to be accepted
@@ -597,10 +599,12 @@ received, it sends a NAK of the group it expects from its next frame on. It repe
 every frame until that group arrives.
 
 The unacknowledged window runs from the oldest unacknowledged sequenced group to the last one
-sent. An ack of a group in the window acknowledges that group and every earlier one. A NAK of g
-acknowledges every group before g when g is in the window or is the next sequence number to be
-sent. Other acks and NAKs are ignored. A NAK of a group g in the window starts a rewind unless
-it is ignored as described below. A rewind proceeds as follows:
+sent. A group counts as sent for an ack or NAK whose frame arrives less than 20 ns before the
+start of the cycle in which the group's first word is on the east pins. An ack of a group in the
+window acknowledges that group and every earlier one. A NAK of g acknowledges every group before
+g when g is in the window or is the next sequence number to be sent. Other acks and NAKs are
+ignored. A NAK of a group g in the window starts a rewind unless it is ignored as described
+below. A rewind proceeds as follows:
 
 1. The scheduler stops issuing reads at once.
 2. Groups that already hold reserved word-times, at most two, are sent and stored as usual.
@@ -608,7 +612,9 @@ it is ignored as described below. A rewind proceeds as follows:
    boundary to the newest sequenced group are read from the ring and sent with their stored
    fields and current fields. No other group is sent meanwhile. The oldest unacknowledged group
    is g unless an acknowledgement arrived while the rewind waited, and when every group has been
-   acknowledged by then nothing is replayed.
+   acknowledged by then nothing is replayed. An acknowledgement counts when its frame arrives
+   at least 25 ns before the start of the cycle in which the first replayed word is on the east
+   pins.
 4. New groups follow the last replayed group, and reads issue again in time for them.
 
 The first word of the replayed group is on the east pins in the cycle that starts 25 to 35 ns
@@ -617,15 +623,18 @@ after the arrival edge of the NAK that starts the rewind, with either transmit p
 the wait for the next group boundary or for a group that already holds reserved word-times.
 
 A NAK that arrives while a rewind is pending or in progress is ignored apart from its
-acknowledgement. A NAK of the group of the last rewind is also ignored while the hold-off runs,
-that is while the arrival edge of its frame is no more than 109 ns after the start of the cycle
-in which the first word of the replayed group is on the east pins. Inside the block the hold-off
-lasts 66 clk_fr cycles from the first read of the ring. A NAK of that group arriving later
-starts another rewind if the group is still unacknowledged, and the host discards the groups it
-receives twice by their sequence numbers. A NAK of the next sequence number, for which nothing
-is to be resent, is only an acknowledgement. A host that has reads outstanding but receives no
-sequenced group for a while can therefore send a NAK of the group it expects. The block replays
-that group if it was sent and lost, and otherwise takes the NAK as an acknowledgement.
+acknowledgement. For a NAK of a group other than that of the rewind, the rewind is in progress
+until 20 ns before the start of the cycle in which the last word of the last replayed group is
+on the east pins, and a NAK whose frame arrives later is judged like any other. A NAK of the
+group of the last rewind is also ignored while the hold-off runs, that is while the arrival edge
+of its frame is no more than 109 ns after the start of the cycle in which the first word of the
+replayed group is on the east pins. Inside the block the hold-off lasts 66 clk_fr cycles from
+the first read of the ring. A NAK of that group arriving later starts another rewind if the
+group is still unacknowledged, and the host discards the groups it receives twice by their
+sequence numbers. A NAK of the next sequence number, for which nothing is to be resent, is only
+an acknowledgement. A host that has reads outstanding but receives no sequenced group for a
+while can therefore send a NAK of the group it expects. The block replays that group if it was
+sent and lost, and otherwise takes the NAK as an acknowledgement.
 
 The replay ring holds 64 groups. The scheduler starts reserving word-times in a new group only
 while the unacknowledged sequenced groups and the groups that hold reservations but have not
@@ -853,12 +862,14 @@ of the window in which its read issues.
 Refresh
 -------
 
-When the refresh interval N is not 0, the scheduler counts clk_q edges from zero, starting when
-the clk_q domain reset ends or when N becomes nonzero. At every N-th edge a stall of S clk_q
-cycles starts, S being the stall length, and no read issues at the S clk_q edges that follow.
-Writes continue during a stall. A stall length of N or more holds reads permanently, and setting
-N to 0 ends a running stall. A read held by a stall issues after it, possibly after its due
-word-time, and keeps its order. No read is lost.
+When the refresh interval N is not 0, the scheduler counts clk_q edges. Edge 0 is the clk_q edge
+at which the clk_q domain reset is released or at which the scheduler takes a nonzero N in place
+of 0. At every N-th edge a stall of S clk_q cycles starts, S being the stall length, and no read
+issues at the S clk_q edges that follow. A new nonzero N keeps the count, so the next stall
+starts at the edge at which the count reaches the new N, or at the next edge when it is already
+past it. A new S applies from the next stall. Writes continue during a stall. A stall length of
+N or more holds reads permanently, and setting N to 0 ends a running stall. A read held by a
+stall issues after it, possibly after its due word-time, and keeps its order. No read is lost.
 
 Read latency
 ------------
@@ -869,11 +880,12 @@ its due word-time has a latency of 35 ns plus 2 ns per unit of bank latency in t
 holds for every read across the deskew range, both pad settings and all four clk_ln phases of
 arrival relative to clk_q. The requirement is a latency of at most 46 ns at zero bank latency
 without refresh, replay or contention, identical for every read, on the RTL and on the routed
-netlist. A read is free of contention when no other read has the same due word-time, no other
-read of its group is due in the same issue window, no write to its bank accepted before it is
-still buffered, and no refresh stall, rewind or ring limit is in effect. Reads of one bank
-released 4 ns or more apart are free of contention with each other. The stage budget is in the
-implementation plan, section Read latency.
+netlist. A read is free of contention when no other read is due in the same issue window at or
+before its due word-time, no other read of its group is due in the same issue window, no earlier
+read of its bank is due after it, no write to its bank accepted before it is still buffered, and
+no refresh stall, rewind or ring limit is in effect. Reads of one bank released 4 ns or more
+apart, of which the later one is due no earlier, are free of contention with each other. The
+stage budget is in the implementation plan, section Read latency.
 
 Requests that meet on one resource
 ----------------------------------
@@ -909,8 +921,13 @@ Requests that meet on one resource
        buffered write takes the write slot, or the read slot when the group issues no read.
        When both entries of the write buffer of a group are ready to be written, one group per
        window that ends on a control word-time gives up its read at the clk_q edge of that
-       window, the groups taking turns, and no group does so twice in a row. Reads are delayed
-       by at most one clk_q cycle by this rule and keep issuing.
+       window, the groups taking turns, and no group gives up its read in two consecutive
+       windows that end on a control word-time. Reads are delayed by at most one clk_q cycle
+       by this rule and keep issuing. A buffered write is in the SRAM at the first clk_fr edge
+       that is at least 4 ns after its release edge and 4 ns after the clk_q edge at which the
+       last earlier read of its bank issues, and at which its group reads no line, the older
+       ready write first. A read that waits for it can issue from the second clk_q edge after
+       that edge.
    * - NAK during a rewind
      - It is ignored apart from its acknowledgement, as is a repeated NAK of the rewound group
        during the hold-off (`Upstream groups and rewind`_).
