@@ -892,13 +892,15 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of each level from its final database into
-``build/handoff/link_bank/`` and ``build/handoff/lane/``. The chip needs the top's views.
-The lane's are for analysis of the top with the lanes flat. Each Liberty view is read back in
-the timer against the netlist and the constraints it was written from, each LEF against the
-netlist's ports, and the manifest (``build/handoff/manifest.txt``) is written last with the
-commit, size and SHA-256 of every file. The views of the release run were built at commit
-5c83183. Its manifest names one changed file in the work tree, ``runs/signoff.csv``, which
-the sign-off writes and no view reads.
+``build/handoff/link_bank/`` and ``build/handoff/lane/``. The chip needs the top's views. The
+lane's are for analysis of the top with the lanes flat. Each Liberty view is read back in the
+timer against the netlist and the constraints it was written from, and each LEF against the
+netlist's ports. Each mode's constraints must equal the files that the top's sign-off reads for
+that mode, and the delivered netlists and parasitics of both levels must meet setup at SS and
+hold at SS and FF with them. The manifest (``build/handoff/manifest.txt``) is written last with
+the commit, size and SHA-256 of every file. The views of the release run were built at commit
+5c83183. Its manifest names one changed file in the work tree, ``runs/signoff.csv``, which the
+sign-off writes and no view reads.
 
 .. list-table::
    :header-rows: 1
@@ -943,7 +945,8 @@ the sign-off writes and no view reads.
    * - constraints
      - link_bank
      - SDC
-     - ``link_bank_func.sdc``, ``link_bank_shift.sdc``
+     - ``link_bank_func.sdc``, ``link_bank_shift.sdc`` (in release 1.2 the top's shift
+       constraints followed by those that remove the words' hold budget in shift mode)
      - func, shift
      - 5c83183
    * - layout

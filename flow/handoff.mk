@@ -81,7 +81,11 @@ $(HANDOFF_TOP)/link_bank_%.spef: $(RELEASE_TOP_BUILD)/final.odb
 	@mkdir -p $(@D)
 	@cp $(TOP_SPEF_$*) $@
 
-$(HANDOFF_TOP)/link_bank_%.sdc: constraints/link_bank/%.sdc
+# The constraints of each mode are those that the top's sign-off reads: in release 1.2 the
+# shift mode's are the top's shift constraints followed by the release's own for the words.
+$(HANDOFF_TOP)/link_bank_func.sdc: $(TOP_SDC)
+$(HANDOFF_TOP)/link_bank_shift.sdc: $(R12_SHIFT_SDC)
+$(HANDOFF_TOP)/link_bank_func.sdc $(HANDOFF_TOP)/link_bank_shift.sdc:
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -119,13 +123,38 @@ $(HANDOFF_CHECKS)/link_bank_lef.log: $(HANDOFF_TOP)/link_bank.lef $(HANDOFF_TOP)
 	@mkdir -p $(@D)
 	@$(call check_lef_ports,$@.new,$(HANDOFF_TOP)/link_bank.lef,$(HANDOFF_TOP)/link_bank.v,link_bank) && mv $@.new $@
 
-HANDOFF_CHECK_LOGS = $(addprefix $(HANDOFF_CHECKS)/,lane_liberty.log lane_lef.log link_bank_liberty.log link_bank_lef.log)
+# Each delivered constraint file must equal the files that the top's sign-off configuration
+# lists for its mode, in order, and the delivered netlist and parasitics of both levels must
+# meet setup and hold with it, as flat timing.
+HANDOFF_SIGNOFF = signoff/link_bank_r12.toml
+HANDOFF_TIMING_CORNERS = ss ff
+HANDOFF_TIMING_LOGS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF_CHECKS)/timing_$(mode)_$(corner).log))
+
+$(HANDOFF_CHECKS)/link_bank_sdc.log: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/link_bank_$(mode).sdc) $(HANDOFF_SIGNOFF) checks/handoff_sdc.py
+	@mkdir -p $(@D)
+	@python3 checks/handoff_sdc.py $(HANDOFF_SIGNOFF) $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_TOP)/link_bank_$(mode).sdc) > $@.new; \
+	    status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+$(HANDOFF_TIMING_LOGS): FLAT_TOP_NETLIST = $(HANDOFF_TOP)/link_bank.v
+$(HANDOFF_TIMING_LOGS): FLAT_TOP_SPEF = $(HANDOFF_TOP)/link_bank_%.spef
+$(HANDOFF_TIMING_LOGS): FLAT_LANE_NETLIST = $(HANDOFF_LANE)/lane.v
+$(HANDOFF_TIMING_LOGS): FLAT_LANE_SPEF = $(HANDOFF_LANE)/lane_%.spef
+$(HANDOFF_TIMING_LOGS): FLAT_SDC = $(HANDOFF_TOP)/link_bank_%.sdc
+$(HANDOFF_TIMING_LOGS): $(HANDOFF_CHECKS)/timing_%.log: $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES) checks/flat_timing.tcl
+	@mkdir -p $(@D)
+	@$(call flat_timing,$(basename $@).new.log,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+	@$(call check_layout_log,$(basename $@).new.log)
+	@grep '^flat' $(basename $@).new.log && mv $(basename $@).new.log $@
+
+HANDOFF_CHECK_LOGS = $(addprefix $(HANDOFF_CHECKS)/,lane_liberty.log lane_lef.log link_bank_liberty.log link_bank_lef.log link_bank_sdc.log) \
+    $(HANDOFF_TIMING_LOGS)
 
 # manifest
 # It is written last, and only once every check has passed.
 HANDOFF_FILES = $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES)
 HANDOFF_NOTES = --note "link_bank/link_bank.gds=release $(HANDOFF_RELEASE), release 1.1's function laid out again" \
-    --note "link_bank/link_bank_tt.spef=the SS extraction, as the kit has one set of extraction rules"
+    --note "link_bank/link_bank_tt.spef=the SS extraction, as the kit has one set of extraction rules" \
+    --note "link_bank/link_bank_shift.sdc=constraints/link_bank/shift.sdc followed by $(R12_SHIFT_WORDS_SDC)"
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_CHECK_LOGS) flow/manifest.py FORCE
 	@python3 flow/manifest.py --root $(HANDOFF) --output $@ $(HANDOFF_NOTES) $(HANDOFF_FILES)
@@ -135,8 +164,9 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_CHECK_LOGS) flow/manifest.py
 handoff: $(HANDOFF)/manifest.txt
 
 # The checks must fail on a lane view whose rx_valid has lost its arcs, on a model of a
-# small design whose forwarded clock has lost its arc from clk_ln, and on a lane LEF
-# without rx_valid. The same design's own model must pass.
+# small design whose forwarded clock has lost its arc from clk_ln, on a lane LEF without
+# rx_valid, and on the top's shift constraints without release 1.2's file for the words,
+# both in the comparison and in timing. The same design's own model must pass.
 HANDOFF_BAD = $(HANDOFF_CHECKS)/bad
 HANDOFF_CASES = tests/cases/handoff_views
 forwarded_environment = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(call kit_lefs,RVT)" LIB_FILES="$(call kit_libs,RVT,SS)"
@@ -146,8 +176,17 @@ expect_handoff_failure = if ($(1)) > /dev/null; then echo "$(4)"; exit 1; fi; \
     grep -qE '$(3)' $(2) || { echo "$(2): failed, but not on $(3)"; exit 1; }; grep -E '$(3)' $(2)
 
 .PHONY: handoff-checks-bad
-handoff-checks-bad: $(HANDOFF_LANE_FILES)
+handoff-checks-bad: FLAT_TOP_NETLIST = $(HANDOFF_TOP)/link_bank.v
+handoff-checks-bad: FLAT_TOP_SPEF = $(HANDOFF_TOP)/link_bank_%.spef
+handoff-checks-bad: FLAT_LANE_NETLIST = $(HANDOFF_LANE)/lane.v
+handoff-checks-bad: FLAT_LANE_SPEF = $(HANDOFF_LANE)/lane_%.spef
+handoff-checks-bad: FLAT_SDC = constraints/link_bank/%.sdc
+handoff-checks-bad: $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES)
 	@mkdir -p $(HANDOFF_BAD)
+	@$(call expect_handoff_failure,python3 checks/handoff_sdc.py $(HANDOFF_SIGNOFF) shift=constraints/link_bank/shift.sdc > $(HANDOFF_BAD)/shift_sdc.log, \
+	    $(HANDOFF_BAD)/shift_sdc.log,shift: .* differs from,the comparison passed the top's shift constraints without the words' file)
+	@$(call expect_handoff_failure,$(call flat_timing,$(HANDOFF_BAD)/shift_words_ff.log,shift,ff), \
+	    $(HANDOFF_BAD)/shift_words_ff.log,hold slack -,the timing check passed shift mode without the words' file)
 	@awk -v pin=rx_valid -f $(HANDOFF_CASES)/drop_timing.awk $(HANDOFF_LANE)/lane_ss.lib > $(HANDOFF_BAD)/lane_ss.lib
 	@$(call expect_handoff_failure,$(lane_environment) $(call check_liberty_views,$(HANDOFF_BAD)/lane_liberty.log,lane, \
 	    $(HANDOFF_LANE)/lane.v,$(LANE_VIEWS)/view.sdc,$(HANDOFF_BAD)/lane_ss.lib,$(HANDOFF_LANE_LIBS)), \
