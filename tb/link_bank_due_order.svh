@@ -296,7 +296,7 @@
     else
       verdict = $sformatf("seen at %0d (%0d ns): FAIL, %0d word-times %s", rule_reads[index].seen, seen_latency,
                           rule_reads[index].seen > expected ? rule_reads[index].seen - expected : expected - rule_reads[index].seen,
-                          rule_reads[index].seen > expected ? "late" : "early");
+                          rule_reads[index].seen > expected ? string'("late") : string'("early"));
     $display("due order: %s: bank %0d in slot %0d, due at word-time %0d, issue edge %0d, word-time %0d (%0d ns); %s",
              label, rule_reads[index].bank, slot, rule_reads[index].due, issue, expected, latency, verdict);
     if (rule_reads[index].seen < 0)
@@ -550,13 +550,17 @@
 
   task automatic test_due_order();
     string part;
+    int pad;
     if (!$value$plusargs("part=%s", part))
       part = "all";
     if (part != "all" && part != "probe" && part != "ties" && part != "bank" && part != "random") begin
       fail({"due order: unknown part ", part});
       return;
     end
-    start_link();
+    // +due_pad sets the transmit pad, so that each run covers a known one
+    if (!$value$plusargs("due_pad=%d", pad))
+      pad = -1;
+    start_link(pad);
     for (int b = 0; b < 16; b++)
       bank_latency[b] = 0;
     write_lines(0, 64, 1);
