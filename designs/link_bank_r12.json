@@ -84,8 +84,8 @@
       "+test=replay",
       "+test=replay +seed=2",
       "+test=errors",
-      "+test=errors +seed=2",
-      "+test=config",
+      "+test=errors +seed=2 +then=due_order +due_pad=1",
+      "+test=config +then=due_order +due_pad=0",
       "+test=ordering",
       "+test=ordering +seed=2",
       "+test=due"

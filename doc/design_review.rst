@@ -64,8 +64,10 @@ release 1.2 (run records Power and area recovery and Release 1.2).
      - Read B to the bank of read A, released 2 ns after A's head write, went through the tag
        macro and issued 4 ns later than A with no contention.
      - serious
-     - An arriving read goes straight into a free head register whenever its bank has no
-       entry in the macro or the staging FIFO.
+     - The first read of a bank that arrives for a clk_q edge goes straight into a free head
+       register when its bank has no entry in the macro or the staging FIFO and no refill
+       landing. A second one waits in the staging FIFO and is taken from there at the edge
+       at which its bank would otherwise be left without a head.
      - bench run ``latency`` (back-to-back reads at 4, 6 and 8 ns)
    * - DR-6
      - About 5,120 signals crossed the spine boundary over the replay macros against about
@@ -117,7 +119,9 @@ release 1.2 (run records Power and area recovery and Release 1.2).
        takes one write a cycle and the heads take 8, so about 83 tags had nowhere to go.
      - serious
      - A 16-entry staging FIFO per group ahead of the tag macro, bounded by per-group read
-       credits that return as entries leave it. Later reads never pass entries waiting there.
+       credits that return as the front of the FIFO passes entries. A read passes waiting reads
+       of other banks only when its own bank would otherwise be left without a head, and never
+       passes a read of its own bank.
      - bench run ``ordering`` (128 reads to one group)
    * - SR-2
      - In a refresh stall, R0, W1 to W4 and R5 arrive for one bank. R5 yields once, then reads

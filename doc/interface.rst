@@ -740,8 +740,9 @@ word are 0 after a clk_fr domain reset and advance as credits return.
      - Counter
    * - read
      - 16, the depth of the staging FIFO
-     - the read leaves the staging FIFO into its bank queue or goes straight to a bank head, or
-       a clk_q domain reset discards it
+     - the read goes straight to a bank head, or it has left the staging FIFO for its bank
+       queue or a bank head and so has every read staged before it, or a clk_q domain reset
+       discards it
      - content [104+6g+5 : 104+6g], modulo 64
    * - write
      - 2, the depth of the write buffer

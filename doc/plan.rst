@@ -714,13 +714,15 @@ line's first word is on the east pins. The table follows one lone read with zero
      -
      - 35
 
-The bound is 46 ns, which leaves 11 ns for stages added in closure. The deskew read takes
-1 ns, not the 2 ns of a read on the next clk_fr edge, because the receive pad makes the latest
-lane's entry complete on an odd clk_ln edge and the read follows on the next even one. Latency is identical for
-every read by construction. The receive pad makes the latest lane's entry complete on an odd
-clk_ln edge, and the transmit pad is its complement. Each read is due in the upstream word-time
-that starts 16 ns plus its bank latency after the decoder releases it, which covers the slower
-of the two clk_q phases of release.
+The bound is 46 ns, which leaves 11 ns for stages added in closure. The deskew read takes 1 ns,
+not the 2 ns of a read on the next clk_fr edge, because the receive pad makes the latest lane's
+entry complete on an odd clk_ln edge and the read follows on the next even one. The transmit pad
+is the complement of the receive pad, so the latency does not depend on the clk_ln phase of
+arrival. Each read is due in the upstream word-time that starts 16 ns plus its bank latency
+after the decoder releases it, which covers the slower of the two clk_q phases of release. A
+read that is free of contention leaves in that word-time, since it reaches a head of its bank by
+the edge at which the due time rule makes it a candidate, from the arriving frame, from the
+staging FIFO or from the tag macro.
 
 Power and area recovery
 -----------------------
