@@ -57,13 +57,19 @@ clean work tree, into whose build folder the release clone's builds were copied 
    * - ``make -j3 -k THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release signoff`` in the
        second clone at c414c26 (cfdf609 with the renewed record), nothing rebuilt, from
        02:41 UTC
-     - running when this record was written, alone on the machine after 03:23 UTC: the lane's
-       sign-off gave SIGNOFF PASS under the release bars (27 checks, record passing); the
-       top's had passed 19 checks by 04:40 UTC (equiv, crossings, rtl, placement, gatesim,
-       mutants, power, electrical, parasitics, slack, corners and drc among them) and failed
-       none, with routing, frozen, grid, lvs, ir, clocks, sdc, constrained, exceptions, goals
-       and record still running; its routing check alone took 2.8 hours in the recording
-       run, so no verdict was expected before the session's runs ended
+     - ended with the session's runs before a verdict: the lane's sign-off gave SIGNOFF PASS
+       under the release bars (27 checks, record passing); the top's had passed 19 checks by
+       04:40 UTC and failed none
+   * - ``make -j3 -k THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release signoff`` in a new
+       release clone at 28ef966 (cfdf609's layout, records only after it) on a new machine,
+       whose build folder started empty, alone on the machine but for simulations, 11:57 to
+       14:15 UTC (``excerpts/release_run_28ef966.txt``)
+     - every level rebuilt from the committed files, the top's final DEF equal to that of
+       the first release run (sha256 00d1134a39fd7a4c...). Lane: SIGNOFF PASS under the
+       release bars, 27 checks. Top: SIGNOFF PASS under the release bars, 32 checks passed
+       (goals 11 of 11, record 17 of 17, routing in 2.0 hours), antenna and rebuilt not
+       applicable. Own checks all pass, with the figures of the first release run. make
+       exited 0
    * - ``make THREADS=8 release-hashes`` in the release clone at bc9e7d5, whose files for
        releases 1.0 and 1.1 are cfdf609's
      - RELEASE HASHES PASS: releases 1.0 and 1.1 rebuilt with the signed-off DEF, GDS and

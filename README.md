@@ -14,32 +14,42 @@ placed eight times, and the `link_bank` top with its 16 SRAM macros.
 ## Status
 
 **Release 1.2** lays out release 1.1's function again and gives back cells that closure spent
-(implementation plan, section Power and area recovery; run record `runs/power_area_recovery.rst`).
-The memories get a clock tree of their own, led 40 ps ahead of the registers that write them;
-hold repair may use the kit's delay cells, and pads only the ends that miss the flow's 15 ps
-margin; scan chains pass the flops of one clock gate before the next; the receive and
-transmit words keep no hold budget in shift mode, where every forwarded clock is held low
-(`constraints/link_bank/shift_words_release_1.2.sdc`); each SRAM wrapper gates its macro's
-clock with the chip enable, since the memories' view charges the clock pin's energy on every
-edge (RTL patch `release_1.2/`); the layout tool's repair buffers on paths with 600 ps or
-more of setup slack come out after placement and after the setup repairs of the clock and
-route steps; and before repair_design buffers what the slew and load limits then need, each
-weak driver tries the larger sizes of its own kind, scan flops included
-(`flow/link_bank/unbuffer.tcl`). The lane, outline, ports, pins and pin order are release
-1.1's, so the top is a drop-in replacement. The layout of commit cfdf609 adds 15,180 cells
-(32,828 in release 1.1) and meets every goal: 63,262 placed cells against 64,000, 10,751.3 um2
-of cells against 11,000, 158.37 mW on the workload against 172.5 (an estimate), and release
-1.0's die area.
+(implementation plan, section Power and area recovery; run record
+`runs/power_area_recovery.rst`). The memories get a clock tree of their own, led 40 ps ahead of
+the registers that write them; hold repair may use the kit's delay cells, and pads only the ends
+that miss the flow's 15 ps margin; scan chains pass the flops of one clock gate before the next;
+the receive and transmit words keep no hold budget in shift mode, where every forwarded clock is
+held low (`constraints/link_bank/shift_words_release_1.2.sdc`, which the hand-off now delivers
+after `shift.sdc` as `link_bank_shift.sdc`); each SRAM wrapper gates its macro's clock with the
+chip enable, since the memories' view charges the clock pin's energy on every edge (RTL patch
+`release_1.2/01_memory_clock_gates.patch`); the layout tool's repair buffers on paths with 600
+ps or more of setup slack come out after placement and after the setup repairs of the clock and
+route steps; and before repair_design buffers what the slew and load limits then need, each weak
+driver tries the larger sizes of its own kind, scan flops included
+(`flow/link_bank/unbuffer.tcl`). The lane, outline, ports, pins and pin order are release 1.1's,
+so the top is a drop-in replacement.
 
-**Release 1.2 is not yet signed off.** Its layout of commit cfdf609 has a release run in the
-release clone in which the lane gave SIGNOFF PASS under the release bars (27 checks) and the
-top passed 27 checks and failed none before the kernel's out-of-memory handler killed it at
-03:23 UTC with routing, goals and record unfinished, while a second release run shared the
-machine. The recording run of the same build renewed `runs/signoff.csv` (commit c414c26: 8
-checks pass); the second release run, at c414c26, ran alone after that: lane SIGNOFF PASS (27
-checks), top 19 checks passed and none failed by 04:40 UTC, routing and ten more unfinished.
-Hand-off views of the layout pass (manifest of 23a3182). Every own check passes on the layout
-of cfdf609, and CI passes at cfdf609 (`runs/release_1.2.rst`).
+Release 1.2 also mends the scheduler (RTL patch `release_1.2/02_scheduler_due_time.patch`,
+commit 555e652): every read is now a candidate from the clk_q edge that the due time rule of the
+interface specification gives, whichever read slot it arrives in and however many reads of its
+group or bank arrive with it or wait ahead of it. Before, only the first read of a frame and
+group went straight to a bank head, and the others reached theirs through the staging FIFO and
+the tag memory one to three edges late (a contention-free read beside another read of its group
+left 8 or 10 ns late). The bench's test due_order (`tb/link_bank_due_order.svh`) checks the
+word-time of every line against that rule, and failed on the scheduler before the patch
+(`runs/excerpts/due_order_555e652.txt`).
+
+**Release 1.2 is not signed off.** The layout of commit cfdf609, before the scheduler patch, is
+signed off: a release run at commit 28ef966 on a new machine, whose build folder started empty,
+rebuilt every level from the committed files (the same final DEF) and gave SIGNOFF PASS at the
+lane (27 checks) and at the top (32 checks, goals and record included) under the release bars,
+with every own check passing (`runs/release_1.2.rst`). It met every goal: 63,262 placed cells
+against 64,000, 10,751.3 um2 of cells against 11,000, 158.37 mW on the workload against 172.5
+(an estimate), and release 1.0's die area. The scheduler patch adds about 3,700 cells at
+synthesis (52,564 against 48,866), and the layout of 555e652 misses two goals: 67,707 placed
+cells and about 11,324 um2 of cells (pending rows in `tb/pending`). On that layout the bench
+with due_order, coverage and mutants pass, and every own check passes; its full sign-off with a
+renewed record runs in a clean clone of 8292f05.
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
 ECO on release 1.0's routed top (`runs/eco_fault_injection.rst`) and stays signed off as
@@ -51,17 +61,19 @@ recorded in `runs/release_1.1.rst`: SIGNOFF PASS at the lane (27 checks) and at 
 releases 1.0 and 1.1 with the current flow and compares them with the hashes of the signed-off
 ones (`runs/release_1.0.sha256`, `runs/release_1.1.sha256`; a GDS with its header times zeroed).
 
-Open: a release verdict for cfdf609's layout (top: routing, goals and record not yet finished
-under the release bars); the top's own cells exceed the specification's planned 38,000 (the size check
-passes); power and memory timing rest on typical-only SRAM views (estimates).
+Open: release 1.2's placed-cell and cell-area goals, which the layout of 555e652 misses (above),
+so release 1.2 as it stands cannot be signed off under the release bars; the top's own cells
+exceed the specification's planned 38,000 (the size check passes); power and memory timing rest
+on typical-only SRAM views (estimates).
 
 RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded clocks (commit
 58eeeec); release 1.1 changes it only through `eco/`, release 1.2 through `release_1.2/` on top.
 
-Figures of release 1.2 come from its layout of commit cfdf609, built at 8 threads in the
-release clone: its release run there (sign-off and own checks) and the recording run of the
-same build (`runs/release_1.2.rst`), unless a row names another. Release 1.1's figures are
-those of its sign-off at d3a6c04.
+Figures of release 1.2 in the table below come from its layout of commit cfdf609, before the
+scheduler patch, built at 8 threads: its release run at 28ef966 (sign-off and own checks) and
+the recording run of the same layout (`runs/release_1.2.rst`), unless a row names another. The
+layout of 555e652 is described above and in the run record. Release 1.1's figures are those of
+its sign-off at d3a6c04.
 
 | Target | Limit | Release 1.2 | Release 1.1 (d3a6c04) | Run |
 |---|---|---|---|---|
@@ -72,10 +84,10 @@ those of its sign-off at d3a6c04.
 | Hold cells added, functional and shift | none | 2,620 and none (3,160 and 195 at 349f098) | 14,187 and 499 | `make r12-added-cells` |
 | Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run of cfdf609) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
-| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (release run of cfdf609; the lane is unchanged since release 1.0) | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | release run of cfdf609: 27 checks passed, none failed, then killed by the out-of-memory handler during routing; recording run 8 checks pass, 10,751.3 um2, 158.37 mW, +100.8 and +10.7 ps; second release run at c414c26 running | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
-| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (release run of cfdf609) | - | sign-off `frozen` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run at 28ef966); with the scheduler patch and due_order 99.57% and 99.22%, 30 of 30 and 20 of 20 (f461981) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (release run at 28ef966; the lane is unchanged since release 1.0) | SIGNOFF PASS, 27 checks | lane sign-off |
+| Top: sign-off | SIGNOFF PASS | layout of cfdf609: SIGNOFF PASS under the release bars, 32 checks (release run at 28ef966); layout of 555e652: full run with record running | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
+| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (release run at 28ef966) | - | sign-off `frozen` |
 | Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 533.3, 527.7, 534.5 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
 | Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 84.6 ps (clk_fr; 99.0 at 349f098), 70.0 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
 | Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +15 ps (functional), +14 ps (shift) | setup +71 ps, hold +11 ps | `make flat-timing` |
@@ -124,7 +136,7 @@ shift-mode stretch at its start, held low.
 | `flow/` | floorplan, scan, power grid, placement, clock tree and forwarded clocks, hold, routing, ECO, pictures and hand-off scripts of each level |
 | `checks/` | the project's own checks: scan shift, four-state reset, SLVT share, latency on netlists, flat timing, clock figures, hand-off views |
 | `eco/` | release 1.1: the RTL and test patches on release 1.0, the ECO script and its make rules; later test patches |
-| `release_1.2/` | release 1.2: the RTL patch on release 1.1's copy (memory clock gates) |
+| `release_1.2/` | release 1.2: the patches on release 1.1's copy (RTL: memory clock gates; bench: the due-order test) |
 | `signoff/` | sign-off configurations (release 1.2's top: `link_bank_r12.toml`, release 1.1's: `link_bank_eco.toml`) and the locked limits; the pending list is `tb/pending` |
 | `doc/` | interface specification, implementation plan, integration manual, design review, protocol models |
 | `runs/` | run table, run records, report excerpts and pictures |
