@@ -719,11 +719,10 @@ patterns or fault coverage have been produced.
 Power
 -----
 
-Release 1.2 draws 158.37 mW on the same workload (an estimate; recording run of its layout of
-commit cfdf609): its memories' clocks run only in the cycles that access them, which takes the
-macros from 152.7 to 138.0 mW. On the layout of commit 349f098 (158.50 mW) the top's own cells
-drew 20.5 mW (clock 5.01, sequential 6.81, combinational 8.67); the parts of cfdf609's layout
-are not yet taken from its report. The table below is release 1.1's.
+Release 1.2 drew 158.37 mW on the same workload on its layout of commit cfdf609 (an estimate;
+its release run): its memories' clocks run only in the cycles that access them, which takes the
+macros from 152.7 to 138.0 mW, and the top's own cells drew 20.3 mW (clock 4.98, sequential
+7.28, combinational 8.08). The table below is release 1.1's.
 
 The top sign-off computed power on the bench's workload run (10,963.5 ns of traffic in
 functional mode, clk_ln at 1 ns, corner TT, without glitch power). Each lane counts with the

@@ -194,8 +194,8 @@ Power by part
 -------------
 
 From sign-off's power check on the workload (TT, no glitch power): release 1.2's from the
-recording runs on its layouts of commits c493b8a, be9de6f and 349f098, release 1.1's from its
-sign-off.
+recording runs on its layouts of commits c493b8a, be9de6f and 349f098 and from the release run
+at 28ef966 on the layout of cfdf609, release 1.1's from its sign-off.
 Each lane counts with the 7.831 mW of its own run and the memories as their typical-only views
 give them, so all totals are estimates.
 
@@ -207,23 +207,28 @@ give them, so all totals are estimates.
      - Release 1.2, c493b8a, mW
      - Release 1.2, be9de6f, mW
      - Release 1.2, 349f098, mW
+     - Release 1.2, cfdf609, mW
    * - clock network of the top
      - 4.81
      - 4.89
      - 4.86
      - 5.01
+     - 4.98
    * - sequential cells
      - 6.86
      - 6.79
      - 6.82
      - 6.81
+     - 7.28
    * - combinational cells
      - 9.96
      - 10.50
      - 9.44
      - 8.67
+     - 8.08
    * - macros (eight lanes, 16 memories)
      - 152.74
+     - 138.02
      - 138.02
      - 138.02
      - 138.02
@@ -232,14 +237,16 @@ give them, so all totals are estimates.
      - 160.19
      - 159.14
      - 158.50
+     - 158.37
 
 The macros' part falls by 14.7 mW with the memories' clock gates, as their view charges
 clock-pin energy on every edge (the 16 memories drew 9.37 mW in both runs). On c493b8a's
 layout the combinational part grew by 0.54 mW with the shift-mode hold buffers on the
 transmit words, which switch in functional mode too; be9de6f's layout no longer has them. On
 349f098's layout the combinational part falls by 0.78 mW with the repair buffers taken out, and
-the clock part rises by 0.15 mW. The layout of cfdf609 draws 158.37 mW in all in its recording
-run; its parts were not yet taken from the report when this record was written.
+the clock part rises by 0.15 mW. On cfdf609's layout the combinational part falls by another
+0.59 mW, with fewer buffers, and the sequential part rises by 0.47 mW, with larger scan flops in
+place of the buffers beside them.
 
 Timing and clocks
 -----------------
