@@ -6,6 +6,86 @@ spent (run record Power and area recovery). Its top is signed off by
 ``signoff/link_bank_r12.toml``, which freezes release 1.1's ports, pins, pin order, outline
 and the M8 and M9 grid, and carries the goals on placed cells, cell area, power and die area.
 
+Layout of commit 555e652
+------------------------
+
+Commit 555e652 patches release 1.2's scheduler (``release_1.2/02_scheduler_due_time.patch``) so
+that every read is a candidate from the clk_q edge that the due time rule gives. Before it,
+only the first read of a frame and group whose bank was open went straight to a bank head. The
+others went through the staging FIFO, which moved one read per clk_q cycle into the tag memory
+in arrival order, and a refill 4 ns later. A contention-free read in read slot 1, 2 or 3 beside
+a read of another bank of its group left 8 or 10 ns late (43 or 45 ns), three reads of one group
+in one frame issued out of the rule's order, and a read behind full heads or behind staged reads
+of other banks waited up to 15 edges. Now the first read of each bank for an edge goes straight
+to a free head from the arriving frame or from a one-cycle hold of the frame before it, and the
+bank that issues takes its next staged read from anywhere in the FIFO when it would otherwise be
+left without a head. A read taken from behind the front returns its credit when the front of
+the FIFO passes it. Flow, lane views, outline, pins, margins, derates and uncertainties are
+unchanged; the layout was built at 8 threads from the builds of the earlier release run, whose
+lane and releases 1.0 and 1.1 the content stamps found current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the layout of 555e652
+     - Result
+   * - bench test due_order before and after the patch, Verilator build of the patched copy
+       as the sign-off builds it (``excerpts/due_order_555e652.txt``)
+     - before (6605770): 48 of 88 directed reads off the rule's word-time with either transmit
+       pad, for example 43 ns against 35 for case A in slot 1; after: 88 of 88 directed reads
+       and 11,821 to 12,161 random reads per run at the rule's word-times, seeds 1 to 5, both
+       pads
+   * - ``signoff run signoff/link_bank_r12.toml --only lock,design,bench,coverage,mutants`` at
+       f461981 (due_order in the bench's list)
+     - 5 checks pass: bench 16 of 16 items, coverage 99.57% of lines and 99.22% of branches,
+       mutants 30 of 30 and 20 of 20; 1,750 lines per 1,000 frames, latency 35,000 ps,
+       spread 0
+   * - ``make -j2 THREADS=8 r12-final r12-added-cells`` (``excerpts/added_cells_555e652.txt``)
+     - 67,707 placed cells (52,564 at synthesis, 15,925 added), about 11,324 um2 of cells:
+       the placed-cell and cell-area goals are missed (pending rows)
+   * - ``make -j2 -k THREADS=8 signoff-checks`` (``excerpts/own_checks_555e652.txt``)
+     - all pass: flat timing setup +71 ps (functional, SS), hold +15 ps (functional and
+       shift, FF); clock insertion 533.0, 534.3 and 552.6 ps at SS, skew within clk_fr 71.5
+       ps, worst crossing 66.8 ps; scan shift, 8 top chains of 45,533 flops; four-state
+       reset; SLVT 1.6% of the top's own cells (1,112 of 67,707); read latency on the routed
+       netlists 35,000 ps, spread 0
+   * - ``signoff run signoff/link_bank_r12.toml --record`` in a clean clone of 8292f05, with
+       the lane's sign-off and the own checks beside it
+     - running when this record was written
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added cells by kind
+     - Layout of 555e652
+     - Layout of cfdf609
+   * - clock tree builder and scripts, forwarded clocks
+     - 1,130
+     - 1,408
+   * - hold, functional
+     - 2,891
+     - 2,620
+   * - hold, shift mode
+     - 287
+     - 0
+   * - setup repair
+     - 907
+     - 1,019
+   * - electrical repair
+     - 9,608
+     - 9,041
+   * - port buffers, scan, other
+     - 1,102
+     - 1,092
+   * - total
+     - 15,925
+     - 15,180
+
+Of the 4,445 more placed cells, 3,698 come from synthesis and 745 from layout. The scheduler's
+electrical repair grew by 464 cells and the frame receiver's by 299, on the new paths from the
+arriving frame into the heads. The shift-mode hold step now adds 287 cells, in the scheduler
+(129) and the bank store (128).
+
 Layout of commit cfdf609
 ------------------------
 

@@ -202,7 +202,27 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - +10.7
      - 0
      - 0
-     - second release run at c414c26 running when written
+     - second release run at c414c26 ended with the session, no verdict
+   * - `release_1.2`_
+     - both levels, layout of cfdf609, commit 28ef966, new machine, empty build folder,
+       release bars
+     - lane SIGNOFF PASS (27 checks), top SIGNOFF PASS (32 checks), own checks pass
+     - +100.8
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 158.37 mW with the lanes (estimate), 10,751.3 um2, 63,262 placed
+   * - `release_1.2`_
+     - top, layout of 555e652 (scheduler patch), own checks and the function checks
+     - own checks pass (flat setup +71, hold +15); bench with due_order, coverage and mutants
+       pass; placed-cell and cell-area goals missed; full run with record running
+     - flat +71
+     - 0
+     - flat +15
+     - -
+     - -
+     - 67,707 placed, about 11,324 um2
 
 .. _closure: closure.rst
 .. _release_1.0: release_1.0.rst
