@@ -781,8 +781,9 @@ now timed at ``tx_clk_N`` and meet it on every lane (`Port budgets`_).
      - +10.7 ps at FF in sign-off, both modes (layout of cfdf609); flat timing +15 ps
      - Met. Hold repair no longer pads ends that meet the flow's 15 ps margin.
    * - cell and area goals, release 1.2
-     - 63,262 placed cells against 64,000, 10,751.3 um2 against 11,000 (layout of cfdf609)
-     - Met.
+     - 67,707 placed cells against 64,000, about 11,324 um2 against 11,000 (layout of 555e652,
+       with the scheduler mended); 63,262 and 10,751.3 um2 on the layout of cfdf609 before it
+     - Open (pending rows). The mended scheduler adds about 3,700 cells at synthesis.
    * - shift-mode clock skew
      - 401 ps against 500 ps at SS
      - Met.
@@ -852,18 +853,23 @@ follow the longer chain 2.
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1's function laid out again, a drop-in replacement: the outline, the
-ports, every pin's layer and place and the pin order are release 1.1's (the pins are taken from
-its signed-off DEF), and the lane and its views are release 1.0's. Each SRAM wrapper gates its
-memory's clock with the memory's chip enable, so a memory sees a clock edge only in the cycles
-that access it; what a memory stores and returns is unchanged, and in an idle cycle its read
-data keep their last value. The memories' clock runs on a tree of its own, 34 ps ahead of the
-top's registers at SS and 19 ps at FF, so that the memories' clock pins are the
-earliest sinks of clk_fr. Scan chains keep their ports, count and lockup latches, but their
-order inside the top changed: a chain now passes the flops of one clock gate before the next,
-so scan patterns must be generated from release 1.2's netlist. In shift mode the receive
-and transmit words have no hold budget at their pins, since the forwarded clocks are held low
-(section Forwarded clocks).
+Release 1.2 is release 1.1's function laid out again, with the scheduler mended, a drop-in
+replacement: the outline, the ports, every pin's layer and place and the pin order are release
+1.1's (the pins are taken from its signed-off DEF), and the lane and its views are release
+1.0's. Each SRAM wrapper gates its memory's clock with the memory's chip enable, so a memory
+sees a clock edge only in the cycles that access it; what a memory stores and returns is
+unchanged, and in an idle cycle its read data keep their last value. The memories' clock runs on
+a tree of its own, 34 ps ahead of the top's registers at SS and 19 ps at FF, so that the
+memories' clock pins are the earliest sinks of clk_fr. Scan chains keep their ports, count and
+lockup latches, but their order inside the top changed: a chain now passes the flops of one
+clock gate before the next, so scan patterns must be generated from release 1.2's netlist. In
+shift mode the receive and transmit words have no hold budget at their pins, since the forwarded
+clocks are held low (section Forwarded clocks). Its scheduler makes every read a candidate from
+the clk_q edge that the due time rule of the interface specification gives, so a read that is
+free of contention leaves in its due word-time whatever reads of its group share its frame or
+wait ahead of it. In release 1.1 a read that did not go straight to a bank head could leave one
+to three clk_q cycles late. A read credit of a read that a bank head takes from behind the front
+of the staging FIFO returns when the front passes it.
 
 .. list-table::
    :header-rows: 1
