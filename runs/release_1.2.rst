@@ -49,9 +49,20 @@ lane and releases 1.0 and 1.1 the content stamps found current.
        ps, worst crossing 66.8 ps; scan shift, 8 top chains of 45,533 flops; four-state
        reset; SLVT 1.6% of the top's own cells (1,112 of 67,707); read latency on the routed
        netlists 35,000 ps, spread 0
+   * - ``make -j2 THREADS=8 handoff`` in the working copy at 8718803, clean work tree
+       (``excerpts/handoff_8718803.txt``)
+     - view checks pass; the delivered shift SDC equals the two files that sign-off reads,
+       and the delivered netlists and parasitics meet setup (+71 ps at SS) and hold (+15 ps
+       at FF) with the delivered SDCs in both modes
+   * - ``make THREADS=8 release-hashes`` at 8718803 (``excerpts/release_hashes_8718803.txt``)
+     - RELEASE HASHES PASS: releases 1.0 and 1.1 unchanged
+   * - CI, fresh clone of ac1c5a0, empty HOME and build folder, 8 threads
+       (``excerpts/ci_ac1c5a0.txt``)
+     - 10 passed, 0 failed in 821 s
    * - ``signoff run signoff/link_bank_r12.toml --record`` in a clean clone of 8292f05, with
        the lane's sign-off and the own checks beside it
-     - running when this record was written
+     - running when this record was written; the lane's sign-off there gave SIGNOFF PASS (26
+       checks) and the own checks passed again
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +96,16 @@ Of the 4,445 more placed cells, 3,698 come from synthesis and 745 from layout. T
 electrical repair grew by 464 cells and the frame receiver's by 299, on the new paths from the
 arriving frame into the heads. The shift-mode hold step now adds 287 cells, in the scheduler
 (129) and the bank store (128).
+
+A leaner version of the patch was tried against the goals: each bank's second head on clk_fr,
+so that a read of a frame ending between clk_q edges goes straight into it and the four-word
+hold of that frame goes, and the staging FIFO's per-bank counters and queue write pointers
+taken from state that the patch already holds. It passed the scheduler harness (12 runs, no
+mismatch), a lockstep comparison with 555e652's scheduler and the bench with due_order, and
+saved 2,076 cells in the scheduler alone but only 584 at the top's synthesis, where the saving
+ranged from 193 cells more to 1,387 fewer over five synthesis seeds. That leaves the top some
+3,000 cells over the placed-cell goal, and it moves 544 head registers to clk_fr, so it was not
+laid out or taken into the release.
 
 Layout of commit cfdf609
 ------------------------
