@@ -59,6 +59,9 @@ MODEL_FAULTS := \
 	pipeline_write_after_read \
 	pipeline_write_in_read_slot \
 	pipeline_bypass_order \
+	pipeline_head_order \
+	pipeline_second_straight \
+	pipeline_stage_to_macro \
 	pipeline_place_early \
 	pipeline_bank_queue_stall \
 	pipeline_ring_reserved \
@@ -98,6 +101,15 @@ $(MODEL_BUILD)/faults/pipeline_write_in_read_slot.m: PLANT := s/if clk_q_edge | 
 $(MODEL_BUILD)/faults/pipeline_bypass_order.m: $(MODEL_BUILD)/pipeline.m
 $(MODEL_BUILD)/faults/pipeline_bypass_order.m: PLANT := s/if behind_heads(b) = 0 then/if queue_count[b] = 0 then/
 
+$(MODEL_BUILD)/faults/pipeline_head_order.m: $(MODEL_BUILD)/pipeline.m
+$(MODEL_BUILD)/faults/pipeline_head_order.m: PLANT := s/elsif age(head\[b\]\[h\]) < age(head\[b\]\[best\]) then/elsif age(head[b][h]) > age(head[b][best]) then/
+
+$(MODEL_BUILD)/faults/pipeline_second_straight.m: $(MODEL_BUILD)/pipeline.m
+$(MODEL_BUILD)/faults/pipeline_second_straight.m: PLANT := s/if !(clk_q_edge & held(b)) then/if true then/
+
+$(MODEL_BUILD)/faults/pipeline_stage_to_macro.m: $(MODEL_BUILD)/pipeline.m
+$(MODEL_BUILD)/faults/pipeline_stage_to_macro.m: PLANT := s/drain := queue_count\[b\] > 0 |/drain := true |/
+
 $(MODEL_BUILD)/faults/pipeline_place_early.m: $(MODEL_BUILD)/pipeline.m
 $(MODEL_BUILD)/faults/pipeline_place_early.m: PLANT := /if !taken\[due_window\] then w := due_window; end;/d
 
@@ -124,5 +136,5 @@ $(MODEL_BUILD)/faults/%.m:
 $(MODEL_BUILD)/faults/%.caught: $(MODEL_BUILD)/faults/%
 	timeout $(MODEL_SECONDS) $< > $<.log 2>&1; test $$? -eq 1
 	grep -q "error(s) found" $<.log
-	grep -h -m 1 -E "Assertion failed|violated|within rule" $<.log
+	grep -h -m 1 -E "Assertion failed|invariant .* failed|violated|within rule" $<.log
 	touch $@

@@ -31,6 +31,7 @@ type
   bank_t: 0..BANK_COUNT-1;
   bank_choice_t: 0..BANK_COUNT;
   read_choice_t: 0..2*BANK_COUNT;
+  staging_index_t: 0..STAGING_DEPTH;
   bank_index_t: 0..BANKS_PER_GROUP-1;
   tag_t: scalarset(TAG_COUNT);
   head_t: 0..HEAD_COUNT-1;
@@ -69,15 +70,16 @@ var
   arrival: array [tag_t] of read_stamp_t;
 
   -- scheduler tables
+  -- a staging entry without a tag has been taken and waits for the front to pass it
   staging: array [group_t] of array [0..STAGING_DEPTH-1] of tag_t;
   staging_count: array [group_t] of 0..STAGING_DEPTH;
   queue: array [bank_t] of array [0..QUEUE_DEPTH-1] of tag_t;
   queue_count: array [bank_t] of 0..QUEUE_DEPTH;
   head: array [bank_t] of array [head_t] of tag_t;
   head_fresh: array [bank_t] of array [head_t] of boolean;
-  head_reserved: array [bank_t] of array [head_t] of boolean;
+  -- a read taken from staging at a clk_q edge counts as staged up to the next clk_fr edge
+  leaving: array [bank_t] of boolean;
   loading: array [group_t] of tag_t;
-  loading_head: array [group_t] of head_t;
   loading_read: array [group_t] of boolean;
   yielded: array [group_t] of boolean;
   rd_arrived: array [bank_t] of read_stamp_t;
@@ -168,29 +170,89 @@ end;
 function empty_head(b: bank_t): head_choice_t;
 begin
   for h: head_t do
-    if isundefined(head[b][h]) & !head_reserved[b][h] then
+    if isundefined(head[b][h]) then
       return h;
     end;
   end;
   return HEAD_COUNT;
 end;
 
--- reads of a bank queued behind its heads
-function behind_heads(b: bank_t): 0..STAGING_DEPTH+QUEUE_DEPTH+1;
-var count: 0..STAGING_DEPTH+QUEUE_DEPTH+1;
+function ready_head(t: tag_t): boolean;
+var b: bank_t;
+begin
+  b := tag_bank[t];
+  return exists h: head_t do
+    !isundefined(head[b][h]) & !head_fresh[b][h] & head[b][h] = t
+  end;
+end;
+
+-- a refill of the bank read from the tag macro, due in a head at the next clk_q edge
+function landing(b: bank_t): boolean;
+begin
+  if isundefined(loading[group_of(b)]) then
+    return false;
+  end;
+  return tag_bank[loading[group_of(b)]] = b;
+end;
+
+-- at a clk_q edge, a fresh head holds a read of the frame before, which the design
+-- keeps in a hold register until this edge
+function held(b: bank_t): boolean;
+begin
+  return exists h: head_t do head_fresh[b][h] end;
+end;
+
+-- heads in use and a refill landing
+function ahead_in_heads(b: bank_t): 0..HEAD_COUNT+1;
+var count: 0..HEAD_COUNT+1;
+begin
+  count := 0;
+  for h: head_t do
+    if !isundefined(head[b][h]) then
+      count := count + 1;
+    end;
+  end;
+  if landing(b) then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function oldest_staged(b: bank_t): staging_index_t;
+var g: group_t;
+begin
+  g := group_of(b);
+  for i: 0..STAGING_DEPTH-1 do
+    if i < staging_count[g] then
+      if !isundefined(staging[g][i]) then
+        if tag_bank[staging[g][i]] = b then
+          return i;
+        end;
+      end;
+    end;
+  end;
+  return STAGING_DEPTH;
+end;
+
+-- reads of a bank queued behind its heads or on their way to one
+function behind_heads(b: bank_t): 0..STAGING_DEPTH+QUEUE_DEPTH+2;
+var count: 0..STAGING_DEPTH+QUEUE_DEPTH+2;
 begin
   count := queue_count[b];
   for i: 0..STAGING_DEPTH-1 do
     if i < staging_count[group_of(b)] then
-      if tag_bank[staging[group_of(b)][i]] = b then
-        count := count + 1;
+      if !isundefined(staging[group_of(b)][i]) then
+        if tag_bank[staging[group_of(b)][i]] = b then
+          count := count + 1;
+        end;
       end;
     end;
   end;
-  if !isundefined(loading[group_of(b)]) then
-    if tag_bank[loading[group_of(b)]] = b then
-      count := count + 1;
-    end;
+  if leaving[b] then
+    count := count + 1;
+  end;
+  if landing(b) then
+    count := count + 1;
   end;
   return count;
 end;
@@ -378,7 +440,16 @@ var
   candidate: array [group_t] of tag_t;
   eligible: array [group_t] of boolean;
   issue: array [group_t] of boolean;
+  issue_bank: array [group_t] of bank_t;
   place: array [group_t] of window_t;
+  serve: array [group_t] of staging_index_t;
+  serve_store: array [group_t] of boolean;
+  front_taken: array [group_t] of boolean;
+  held_before: array [bank_t] of boolean;
+  loaded: boolean;
+  issuing: boolean;
+  drain: boolean;
+  ring_full: boolean;
   taken: array [window_t] of boolean;
   order: array [0..GROUP_COUNT-1] of group_t;
   bypass: head_choice_t;
@@ -464,21 +535,33 @@ begin
   end;
 
   -- head bypass decision on pre-edge heads
+  -- a bank takes one read per clk_q edge, so a read after a held one of its bank is staged
   bypass := HEAD_COUNT;
   if read_bank != BANK_COUNT then
     b := read_bank;
-    if behind_heads(b) = 0 then
-      bypass := empty_head(b);
+    if !(clk_q_edge & held(b)) then
+      if behind_heads(b) = 0 then
+        bypass := empty_head(b);
+      end;
     end;
+  end;
+  for bb: bank_t do
+    held_before[bb] := clk_q_edge & held(bb);
+    leaving[bb] := false;
   end;
 
   -- scheduler issue at a clk_q edge
   for gg: group_t do
     undefine candidate[gg];
+    undefine issue_bank[gg];
     eligible[gg] := false;
     issue[gg] := false;
     undefine place[gg];
+    serve[gg] := STAGING_DEPTH;
+    serve_store[gg] := false;
+    front_taken[gg] := staging_count[gg] > 0 & isundefined(staging[gg][0]);
   end;
+  ring_full := false;
   if clk_q_edge then
     for gg: group_t do
       yield_now := backlog(gg) & !yielded[gg];
@@ -514,7 +597,8 @@ begin
       new_group := isundefined(reserved[2][0]) & isundefined(reserved[2][1])
                    & isundefined(reserved[3][0]) & isundefined(reserved[3][1]);
     end;
-    if new_group & unacked_before + later_groups >= RING_GROUPS then
+    ring_full := new_group & unacked_before + later_groups >= RING_GROUPS;
+    if ring_full then
       for gg: group_t do
         if eligible[gg] then
           moved := true;
@@ -572,7 +656,52 @@ begin
         if w != 4 then
           taken[w] := true;
           issue[g] := true;
+          issue_bank[g] := tag_bank[tag];
           place[g] := w;
+        end;
+      end;
+    end;
+
+    -- due time rule
+    -- the oldest read of a bank, with its writes done and due in reach, must be in a ready head
+    if !stall & !stopped & !ring_full then
+      for t: tag_t do
+        if tag_state[t] = WAITING then
+          if arrival[t] = rd_issued[tag_bank[t]]
+             & wr_done[tag_bank[t]] = read_stamp[t]
+             & due[t] <= 5 then
+            assert ready_head(t) "read not a candidate at the edge of its due time";
+          end;
+        end;
+      end;
+    end;
+
+    -- staging FIFO serve
+    -- an issuing bank left without a head takes its oldest staged read, otherwise the front
+    -- goes to a free head of its bank or, with two reads of the bank ahead, to the tag macro
+    for gg: group_t do
+      if issue[gg] then
+        b := issue_bank[gg];
+        if queue_count[b] = 0 & !landing(b) & ahead_in_heads(b) = 1 & !held(b) then
+          serve[gg] := oldest_staged(b);
+        end;
+      end;
+      if serve[gg] = STAGING_DEPTH & staging_count[gg] > 0 & !front_taken[gg] then
+        b := tag_bank[staging[gg][0]];
+        if !held(b) then
+          issuing := false;
+          if issue[gg] then
+            issuing := issue_bank[gg] = b;
+          end;
+          drain := queue_count[b] > 0 | (!issuing & ahead_in_heads(b) >= HEAD_COUNT);
+          if drain then
+            if queue_count[b] < QUEUE_DEPTH then
+              serve[gg] := 0;
+              serve_store[gg] := true;
+            end;
+          elsif !landing(b) then
+            serve[gg] := 0;
+          end;
         end;
       end;
     end;
@@ -642,18 +771,18 @@ begin
     end;
   end;
 
-  -- tag macro read slot and head load
+  -- tag macro read slot and refill landing
   for gg: group_t do
     if !isundefined(loading[gg]) then
       moved := true;
       if loading_read[gg] then
         tag := loading[gg];
         b := tag_bank[tag];
-        head[b][loading_head[gg]] := tag;
-        head_fresh[b][loading_head[gg]] := true;
-        head_reserved[b][loading_head[gg]] := false;
+        h := empty_head(b);
+        assert h != HEAD_COUNT "refill lands on full heads";
+        head[b][h] := tag;
+        head_fresh[b][h] := true;
         undefine loading[gg];
-        undefine loading_head[gg];
         loading_read[gg] := false;
       else
         loading_read[gg] := true;
@@ -661,27 +790,57 @@ begin
     end;
   end;
 
-  -- staging FIFO to tag macro at the write slot
-  if clk_q_edge then
-    for gg: group_t do
-      if staging_count[gg] > 0 then
-        tag := staging[gg][0];
-        b := tag_bank[tag];
-        if queue_count[b] < QUEUE_DEPTH then
-          assert queue_count[b] < QUEUE_DEPTH "bank queue overflow";
-          queue[b][queue_count[b]] := tag;
-          queue_count[b] := queue_count[b] + 1;
-          for i: 0..STAGING_DEPTH-1 do
-            if i + 1 < staging_count[gg] then
-              staging[gg][i] := staging[gg][i + 1];
-            else
-              undefine staging[gg][i];
-            end;
+  -- refill for the bank that issues: address at the clk_q edge, head two cycles later
+  for gg: group_t do
+    if issue[gg] then
+      b := issue_bank[gg];
+      if queue_count[b] > 0 then
+        loading[gg] := queue[b][0];
+        for i: 0..QUEUE_DEPTH-1 do
+          if i + 1 < queue_count[b] then
+            queue[b][i] := queue[b][i + 1];
+          else
+            undefine queue[b][i];
           end;
-          staging_count[gg] := staging_count[gg] - 1;
-          moved := true;
+        end;
+        queue_count[b] := queue_count[b] - 1;
+      end;
+    end;
+  end;
+
+  -- serve, leaving the entry marked until the front passes it
+  for gg: group_t do
+    if serve[gg] != STAGING_DEPTH then
+      tag := staging[gg][serve[gg]];
+      b := tag_bank[tag];
+      undefine staging[gg][serve[gg]];
+      leaving[b] := true;
+      moved := true;
+      if serve_store[gg] then
+        assert queue_count[b] < QUEUE_DEPTH "bank queue overflow";
+        queue[b][queue_count[b]] := tag;
+        queue_count[b] := queue_count[b] + 1;
+      else
+        h := empty_head(b);
+        assert h != HEAD_COUNT "staged read finds full heads";
+        head[b][h] := tag;
+        head_fresh[b][h] := true;
+      end;
+    end;
+  end;
+
+  -- the front passes a taken entry, one per clk_fr edge, and its read credit returns
+  for gg: group_t do
+    if front_taken[gg] then
+      for i: 0..STAGING_DEPTH-1 do
+        if i + 1 < staging_count[gg] & !isundefined(staging[gg][i + 1]) then
+          staging[gg][i] := staging[gg][i + 1];
+        else
+          undefine staging[gg][i];
         end;
       end;
+      staging_count[gg] := staging_count[gg] - 1;
+      moved := true;
     end;
   end;
 
@@ -712,8 +871,10 @@ begin
     expect_value[tag] := shadow[b];
     rd_arrived[b] := (rd_arrived[b] + 1) % READ_STAMP_MODULUS;
     if bypass != HEAD_COUNT then
-      head[b][bypass] := tag;
-      head_fresh[b][bypass] := true;
+      h := empty_head(b);
+      assert h != HEAD_COUNT "straight read finds full heads";
+      head[b][h] := tag;
+      head_fresh[b][h] := true;
     else
       assert staging_count[g] < STAGING_DEPTH "read beyond its credits";
       staging[g][staging_count[g]] := tag;
@@ -721,27 +882,14 @@ begin
     end;
   end;
 
-  -- tag macro read: address at the clk_q edge, head two cycles later
+  -- the heads of a bank take one read per clk_q edge, a held one included
   if clk_q_edge then
-    for gg: group_t do
-      if isundefined(loading[gg]) then
-        for k: bank_index_t do
-          b := gg * BANKS_PER_GROUP + (k + prefer) % BANKS_PER_GROUP;
-          h := empty_head(b);
-          if isundefined(loading[gg]) & queue_count[b] > 0 & h != HEAD_COUNT then
-            loading[gg] := queue[b][0];
-            loading_head[gg] := h;
-            moved := true;
-            head_reserved[b][h] := true;
-            for i: 0..QUEUE_DEPTH-1 do
-              if i + 1 < queue_count[b] then
-                queue[b][i] := queue[b][i + 1];
-              else
-                undefine queue[b][i];
-              end;
-            end;
-            queue_count[b] := queue_count[b] - 1;
-          end;
+    for bb: bank_t do
+      loaded := held_before[bb];
+      for hh: head_t do
+        if head_fresh[bb][hh] then
+          assert !loaded "bank heads take two reads at one clk_q edge";
+          loaded := true;
         end;
       end;
     end;
@@ -876,7 +1024,6 @@ begin
   undefine queue;
   undefine head;
   undefine loading;
-  undefine loading_head;
   undefine write_buffer;
   undefine reading;
   undefine reserved;
@@ -891,8 +1038,8 @@ begin
     queue_count[b] := 0;
     for h: head_t do
       head_fresh[b][h] := false;
-      head_reserved[b][h] := false;
     end;
+    leaving[b] := false;
     rd_arrived[b] := 0;
     rd_issued[b] := 0;
     wr_arrived[b] := 0;
@@ -982,7 +1129,9 @@ begin
   for g: group_t do
     for i: 0..STAGING_DEPTH-1 do
       if i < staging_count[g] then
-        if staging[g][i] = t then count := count + 1; end;
+        if !isundefined(staging[g][i]) then
+          if staging[g][i] = t then count := count + 1; end;
+        end;
       end;
     end;
     if !isundefined(loading[g]) then
