@@ -10,7 +10,8 @@ follows the scheduler, bank store, response builder and replay control one
 clk_fr edge at a time, with every table the plan gives them. Both check
 ownership (each tag completes exactly once), data (a read returns the latest
 earlier write to its line), order (reads complete in order within a bank)
-and deadlock.
+and deadlock. The pipeline model also checks that every read is a candidate
+for issue from the clk_q edge that the due time rule gives.
 
 Both models are run by ``make model`` outside CI. What they found and the
 rules they had to assume are listed below for the interface specification,
@@ -120,15 +121,30 @@ is the clk_fr edge that loads a head and I is the clk_q edge of an issue.
    * - head ready
      - issue at the first clk_q edge at or after E + 4 ns
    * - head bypass
-     - an arriving read enters a head that was empty before the edge, only
-       when its bank has no read in the staging FIFO, the tag macro or on its
-       way to a head
-   * - staging FIFO to tag macro
-     - the oldest entry at each write slot, when its bank queue has room
-   * - tag macro to head
-     - address at a clk_q edge for a head free after that edge, macro read
-       at the read slot, head loaded 4 ns after the address edge (an entry
-       written at the address edge may be read)
+     - The first read of a bank for a clk_q edge enters a head that was free
+       before the edge, when its bank has no read in the staging FIFO, in the
+       tag macro or landing from it. A read released between clk_q edges
+       counts for the next edge, so a read of its bank released at that edge
+       is staged.
+   * - staging FIFO serve
+     - At each clk_q edge the front read goes to a free head of its bank when
+       fewer than two reads of the bank are ahead of it and no refill lands.
+       With two ahead it goes to the tag macro, when the bank queue has room.
+       Reads ahead are counted after the issue of the edge: heads, a landing
+       refill and the bank queue.
+   * - issuing bank left without a head
+     - A bank that issues from its only head, with an empty bank queue and no
+       refill landing, takes its oldest staged read from anywhere in the FIFO
+       into its head at the same edge, in place of the front.
+   * - taken entries
+     - A served read leaves its entry marked. The front passes one marked
+       entry per clk_fr edge, from the clk_fr edge after the serve, and its
+       read credit returns then. Up to that edge the read still counts as
+       staged for the head bypass.
+   * - refill
+     - one per group and clk_q edge, for the bank that issues when its bank
+       queue holds a read: address at the issue edge, macro read at the read
+       slot, head loaded at the next clk_q edge
    * - issue
      - oldest ready head of each bank, eligible when ``wr_done`` equals its
        stamp, its due word-time is at most I + 11 and there is no stall,
@@ -170,6 +186,15 @@ its bank. The checks are the following.
      - the SRAM value at the read slot equals the latest earlier write
    * - order
      - a read issues only when every earlier read of its bank has issued
+   * - due time
+     - At every clk_q edge I without a stall, res_stop or ring limit, a read
+       that is the oldest of its bank, has every earlier write of its bank in
+       the SRAM and is due early enough to issue at I sits in a head from
+       which it can issue at I (interface specification, section Due time).
+   * - bank heads
+     - A bank's heads take at most one read per clk_q edge, a held read
+       counted at the edge that loads it in the design. A straight read, a
+       refill and a staged read always find a free head.
    * - SRAM port
      - a read and a write never share a slot
    * - reserved lines
@@ -190,8 +215,10 @@ model checks deadlock with a step counter instead. It finds states in which
 nothing can move. It does not find starvation under a sustained stream,
 which the testbench case for DR-10 covers.
 
-The model is run at two sizes. The scheduler size is the file as written.
-The rewind size is derived from it by ``model.mk``.
+The model is run at three sizes. The scheduler size is the file as
+written. The rewind size is derived from it by ``model.mk``. The bank size
+is the scheduler size with ``GROUP_COUNT: 1``, ``BANKS_PER_GROUP: 2`` and
+``TAG_COUNT: 6``, and is run by hand.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -199,27 +226,35 @@ The rewind size is derived from it by ``model.mk``.
    * - item
      - scheduler size
      - rewind size
+     - bank size
    * - groups, banks per group
      - 2, 1
      - 2, 1
+     - 1, 2
    * - tags
      - 4
      - 2
+     - 6
    * - staging FIFO (read credits), bank queue, heads per bank
+     - 2, 1, 2
      - 2, 1, 2
      - 2, 1, 2
    * - write buffer (write credits), writes sent
      - 2, yes
      - 2, no
+     - 2, yes
    * - bank latency
+     - 0 or 1 clk_fr cycle
      - 0 or 1 clk_fr cycle
      - 0 or 1 clk_fr cycle
    * - ring, group sequence modulus
      - 1, 2
      - 3, 6
+     - 1, 2
    * - NAKs
      - no
      - yes
+     - no
 
 The scheduler size needs four tags and two read credits. Only then can a
 read wait in the staging FIFO behind two full heads while a later read of
@@ -228,10 +263,17 @@ line reserved one edge after a NAK fall inside a replay of two groups. The
 replay affects the scheduler only by holding its issue, which the
 scheduler size also exercises through a full ring and refresh stalls.
 
+With one bank per group, the front of a staging FIFO always belongs to the
+bank that would take a read from behind it, so only the bank size reaches a
+read taken from behind the front and a marked entry behind a live one. It
+needs six tags, since a front read is held back only behind two heads and
+a queued read of its own bank, while the other bank issues from its only
+head with a read staged behind that front.
+
 Results
 -------
 
-Runs used 4 threads on a shared 15-core machine.
+Runs used 4 threads on a shared 15-core machine, beside a sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +286,7 @@ Runs used 4 threads on a shared 15-core machine.
    * - message model
      - 15,378,144
      - 58,325,931
-     - 142 s
+     - 221 s
      - no error
    * - message model, 2 corrupted messages, 2 commands
      - 9,647,385
@@ -252,19 +294,43 @@ Runs used 4 threads on a shared 15-core machine.
      - 75 s
      - no error
    * - pipeline model, scheduler size
-     - 2,164,845
-     - 9,355,917
-     - 76 s
+     - 2,235,919
+     - 9,528,028
+     - 96 s
      - no error
    * - pipeline model, rewind size
-     - 1,377,029
-     - 7,771,580
-     - 22 s
+     - 1,394,161
+     - 7,864,348
+     - 27 s
+     - no error
+   * - pipeline model, bank size
+     - 16,195,271
+     - 127,429,126
+     - 1,613 s
      - no error
 
-``make model`` takes about 4 minutes with compilation, and
-``make model-faults`` about 5. The run with two corrupted messages is not
-part of either.
+``make model`` takes about 6 minutes with compilation, and
+``make model-faults`` about 9. The run with two corrupted messages and the
+bank size are not part of either. The bank size is made with the three
+edits given above on a copy of ``pipeline.m`` and run like the others,
+without the time limit. The message model is unchanged, and its run with
+two corrupted messages was not repeated.
+
+The staging of release 1.2 adds 1 to 3% to the states of the pipeline
+model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - states, staging of release 1.0
+     - states, staging of release 1.2
+   * - scheduler size
+     - 2,164,845
+     - 2,235,919
+   * - rewind size
+     - 1,377,029
+     - 1,394,161
 
 Findings
 --------
@@ -287,11 +353,13 @@ each fix is a rule of the interface specification.
        message model overflows its bank queue with two reads to one bank.
        In the design, a bank holds 32 queue entries and 2 heads, and reads
        held for 510 ns at one per clk_q cycle need about 128.
-     - The staging FIFO moves its oldest read into the tag macro only when
-       that bank queue has room. The read credit returns then, so the host
-       is throttled. Reads of other banks of the group wait behind it. This
-       cannot deadlock, since every read in the full queue waits only for
-       earlier work, but the runs (one bank per group) do not check it.
+     - A staged read goes to the tag macro only when its bank queue has
+       room, and its read credit returns only when the front of the staging
+       FIFO passes it, so the host is throttled. Reads of other banks of the
+       group wait behind it, apart from the oldest read of a bank that issues
+       from its only head. This cannot deadlock, since every read in the full
+       queue waits only for earlier work, but the runs with one bank per
+       group do not check it.
    * - the head bypass lets a read overtake an earlier read of its bank
      - An arriving read takes a free head "whenever its bank has no entry
        in the macro". An earlier read of the same bank can still sit in the
@@ -301,7 +369,8 @@ each fix is a rule of the interface specification.
        the staging FIFO. t3 finds a head free and no macro entry, bypasses,
        and issues before t2.
      - Bypass only when the bank has no read in the staging FIFO, in the
-       tag macro or read from the macro on its way to a head.
+       tag macro or read from the macro on its way to a head, and load at
+       most one read into the heads of a bank per clk_q edge.
    * - the placement loop places a lone read early
      - The placement rule of the scheduler contract gives each free
        word-time in order to the eligible candidate with the smallest due.
@@ -335,6 +404,19 @@ each fix is a rule of the interface specification.
        the scheduler's reservations of the same clk_q edge (``res_valid`` at
        I).
 
+The due time check was also added to the previous version of this model,
+whose staging follows release 1.0 (one bypass for the first read of a frame,
+and the front of the staging FIFO to the tag macro at each write slot). It
+passes there as well, at the scheduler size (2,164,845 states) and at the
+bank size (19,737,493 states, 1,954 s). With one read per frame, a read is
+staged only behind earlier reads of its own bank, which issue at most one
+per clk_q edge, and that spacing covers the tag macro path. The reads that
+release 1.2's earlier scheduler put out of time came from several reads per
+frame, four banks sharing a staging FIFO and long queues, which the model
+leaves out. The check therefore holds the new staging to the rule, and it
+catches a staging that sends every staged read through the tag macro while
+refills follow only issues, but it does not reproduce those misses.
+
 The planted faults confirm the rest of the plan. Without the
 write-after-read wait (DR-1), the pipeline model returns future data. In
 the message model the missed wait shows as a deadlock instead, because the
@@ -342,8 +424,12 @@ waiting read compares ``wr_done`` for equality and the early write has
 passed its stamp. Without the read-after-write wait, both models return
 stale data. A ring rule that does not count reserved unsent groups
 overwrites an unacknowledged group, and a res_stop that ignores a pending
-NAK lets more than two new groups precede the rewind. With the rules as
-fixed, no tag was lost or repeated, and no reserved line was dropped.
+NAK lets more than two new groups precede the rewind. A staging FIFO that
+sends every staged read through the tag macro leaves a read outside the
+heads at the edge of its due time. A bypass that ignores staged reads now loads a
+bank twice at one clk_q edge before any read overtakes, so the order check
+is shown by a scheduler that issues from the youngest head. With the rules
+as fixed, no tag was lost or repeated, and no reserved line was dropped.
 
 Decisions
 ---------
@@ -386,9 +472,16 @@ stated there.
      - A read loaded into a head at clk_fr edge E may issue at the first
        clk_q edge at or after E + 4 ns. This follows the timelines of DR-5
        and DR-8.
-   * - tag macro read
-     - One write and one read per group and clk_q cycle. The head to be
-       loaded is reserved at the address edge, so a bypass cannot take it.
+   * - held read
+     - A read released between clk_q edges that goes straight to a head is
+       loaded at its arrival edge in the model and cannot issue at the next
+       clk_q edge. The design holds it in a register and loads the head at
+       that clk_q edge. Both give the same first issue edge.
+   * - tag macro
+     - One write and one read per group and clk_q cycle. The design writes a
+       read from a clk_q store register at the next write slot, and the
+       model puts it in the bank queue at its serve edge. The earliest
+       refill reads it two clk_fr cycles after the write.
    * - write buffer
      - A write enters the buffer at its arrival edge and can be written
        from the next slot on. Writes of one bank leave in order, and the
@@ -413,21 +506,31 @@ packets, several commands per frame, several lines per group, and the
 credit fields of the control word. A corrupted message is always detected.
 
 The pipeline model leaves out the lanes, the frame receiver and CRC,
-configuration packets (the bank latency is chosen per read instead),
-several reads per frame, banks sharing a group (the model supports
-``BANKS_PER_GROUP`` above 1, but no run uses it), resets, and the data path
-beyond one bit per line. Refresh is an arbitrary stall, the hold-off ends at
-an arbitrary time, and a late read's due time is clamped, so late reads
-compete as equals. Bank latency is at most one clk_fr cycle and the queues
-are one entry deep, which is enough for the collisions above but leaves no
-long queues. Deadlock is a four-edge step check, not a liveness proof.
+configuration packets (the bank latency is chosen per read instead), several
+reads per frame, resets, and the data path beyond one bit per line. With one
+read per frame, a bank that loads a held read never has a read at the front
+of the staging FIFO, so the design's rule that such a bank takes no staged
+read at that edge is never exercised. A marked entry sits at the front at a
+clk_q edge with a live read behind it only in a staging FIFO of three
+entries or more, so no run holds a read back behind one. Banks share a group
+only in the bank size, which is not part of ``make model``. The store
+register in front of the tag macro is folded into the bank queue. The model
+keeps the yield rule of the pipeline timing table, whereas the design yields
+only in windows that end on the control word-time, one group per window in
+turn. Refresh is an arbitrary stall, the hold-off ends at an arbitrary time,
+and a late read's due time is clamped, so late reads compete as equals. Bank
+latency is at most one clk_fr cycle and the queues are one entry deep, which
+is enough for the collisions above but leaves no long queues. Deadlock is a
+four-edge step check, not a liveness proof.
 
 Planted faults
 --------------
 
 ``make model-faults`` plants each fault with one ``sed`` edit on a copy. It
 expects the checker to exit with an error, and the sizes match the runs
-above.
+above. With four threads the search order varies from run to run, so a
+fault can be reported by another check than the one listed, which is the
+report of the last run.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +567,17 @@ above.
      - write and read share a data SRAM slot
    * - ``pipeline_bypass_order``
      - bypass when the bank has no macro entry
+     - bank heads take two reads at one clk_q edge
+   * - ``pipeline_head_order``
+     - issue from the youngest head of a bank
      - read overtook an earlier read of its bank
+   * - ``pipeline_second_straight``
+     - a read goes straight to a head after a held read of its bank
+     - bank heads take two reads at one clk_q edge
+   * - ``pipeline_stage_to_macro``
+     - staging FIFO sends its front to the tag macro whenever the bank queue
+       has room
+     - read not a candidate at the edge of its due time
    * - ``pipeline_place_early``
      - placement loop of the scheduler contract as written
      - lone read missed its due word-time
