@@ -61,8 +61,12 @@ lane and releases 1.0 and 1.1 the content stamps found current.
      - 10 passed, 0 failed in 821 s
    * - ``signoff run signoff/link_bank_r12.toml --record`` in a clean clone of 8292f05, with
        the lane's sign-off and the own checks beside it
-     - running when this record was written; the lane's sign-off there gave SIGNOFF PASS (26
-       checks) and the own checks passed again
+     - SIGNOFF OPEN, 30 checks passed, 14:25 to 17:15 UTC: goals 9 of 11, open on the two
+       pending rows (67,707 placed cells, 11,324.3 um2); record renewed, 15 figures written to
+       ``runs/signoff.csv``: setup +109.6 ps, hold +11.2 ps, power 158.35 mW (an estimate;
+       clock 4.66, sequential 7.49, combinational 8.20, macros 137.99), wire length 1.804 m,
+       93,793 timed endpoints (``excerpts/record_run_555e652.txt``). The lane's sign-off there
+       gave SIGNOFF PASS (26 checks) and the own checks passed again
 
 .. list-table::
    :header-rows: 1

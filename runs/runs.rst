@@ -216,13 +216,13 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
    * - `release_1.2`_
      - top, layout of 555e652 (scheduler patch), own checks and the function checks
      - own checks pass (flat setup +71, hold +15); bench with due_order, coverage and mutants
-       pass; placed-cell and cell-area goals missed; full run with record running
-     - flat +71
+       pass; recording run SIGNOFF OPEN, 30 checks passed, goals open on placed cells and area
+     - +109.6
      - 0
-     - flat +15
-     - -
-     - -
-     - 67,707 placed, about 11,324 um2
+     - +11.2
+     - 0
+     - 0
+     - 67,707 placed, 11,324.3 um2, 158.35 mW (estimate)
 
 .. _closure: closure.rst
 .. _release_1.0: release_1.0.rst

@@ -45,15 +45,15 @@ link_bank_eco,wire_length_um,1.8074e+06
 link_bank_r12,bench_read_latency_max_ps,35000
 link_bank_r12,bench_read_latency_spread_ps,0
 link_bank_r12,bench_upstream_lines_per_kframe,1750
-link_bank_r12,cell_area_um2,10751.3
+link_bank_r12,cell_area_um2,11324.3
 link_bank_r12,core_area_um2,154077
 link_bank_r12,die_area_um2,157697
 link_bank_r12,excepted_endpoints,0
 link_bank_r12,exceptions,5
-link_bank_r12,hold_slack_ns,0.010679
+link_bank_r12,hold_slack_ns,0.011164
 link_bank_r12,period_ns,1
-link_bank_r12,power_mw,158.365
-link_bank_r12,setup_slack_ns,0.100798
-link_bank_r12,synth_cells,48866
-link_bank_r12,timed_endpoints,92100
-link_bank_r12,wire_length_um,1.76862e+06
+link_bank_r12,power_mw,158.347
+link_bank_r12,setup_slack_ns,0.109594
+link_bank_r12,synth_cells,52564
+link_bank_r12,timed_endpoints,93793
+link_bank_r12,wire_length_um,1.8043e+06

@@ -49,7 +49,7 @@ against 64,000, 10,751.3 um2 of cells against 11,000, 158.37 mW on the workload 
 synthesis (52,564 against 48,866), and the layout of 555e652 misses two goals: 67,707 placed
 cells and about 11,324 um2 of cells (pending rows in `tb/pending`). On that layout the bench
 with due_order, coverage and mutants pass, and every own check passes; its full sign-off with a
-renewed record runs in a clean clone of 8292f05.
+renewed record gave SIGNOFF OPEN: 30 checks passed, only the two goals open.
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
 ECO on release 1.0's routed top (`runs/eco_fault_injection.rst`) and stays signed off as
@@ -64,37 +64,43 @@ ones (`runs/release_1.0.sha256`, `runs/release_1.1.sha256`; a GDS with its heade
 Open: release 1.2's placed-cell and cell-area goals, which the layout of 555e652 misses (above),
 so release 1.2 as it stands cannot be signed off under the release bars; the top's own cells
 exceed the specification's planned 38,000 (the size check passes); power and memory timing rest
-on typical-only SRAM views (estimates).
+on typical-only SRAM views (estimates). The pipeline model follows the patched scheduler and
+passes (`doc/protocol_models.rst`), but at its sizes it does not tell the old staging from the
+new. By reading of the RTL, not by a run, a group that alone has a write backlog may yield its
+read in two consecutive windows that end on a control word-time, which the interface
+specification rules out; a host within its write credits seems unable to refill the buffer that
+fast, but this is unchecked.
 
 RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded clocks (commit
 58eeeec); release 1.1 changes it only through `eco/`, release 1.2 through `release_1.2/` on top.
 
-Figures of release 1.2 in the table below come from its layout of commit cfdf609, before the
-scheduler patch, built at 8 threads: its release run at 28ef966 (sign-off and own checks) and
-the recording run of the same layout (`runs/release_1.2.rst`), unless a row names another. The
-layout of 555e652 is described above and in the run record. Release 1.1's figures are those of
-its sign-off at d3a6c04.
+Figures of release 1.2 come from its layout of commit 555e652, built at 8 threads: its recording
+run in a clean clone of 8292f05 (sign-off, lane sign-off and own checks), the hand-off at
+8718803 and CI at ac1c5a0 (`runs/release_1.2.rst`). The layout of cfdf609, before the scheduler
+patch, is signed off; its figures come from the release run at 28ef966. Release 1.1's figures
+are those of its sign-off at d3a6c04.
 
-| Target | Limit | Release 1.2 | Release 1.1 (d3a6c04) | Run |
-|---|---|---|---|---|
-| Placed cells of the top | at most 64,000 (goal) | 63,262, met (66,284 at 349f098, 69,441 at be9de6f) | 80,351 | `make r12-added-cells`, sign-off `goals` |
-| Cell area of the top | at most 11,000 um2 (goal) | 10,751.3 um2, met (10,880.4 at 349f098, 11,340.5 at be9de6f) | 12,111.2 um2 | sign-off `placement` |
-| Power on the workload | at most 172.5 mW (goal) | 158.37 mW (estimate; 158.50 at 349f098) | 174.4 mW (estimate) | sign-off `power` |
-| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +100.8 ps, +10.7 ps (+45.1 and +11.8 at 349f098) | +96.6 ps, +11.3 ps | top sign-off `slack` |
-| Hold cells added, functional and shift | none | 2,620 and none (3,160 and 195 at 349f098) | 14,187 and 499 | `make r12-added-cells` |
-| Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
-| Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | bench `test=workload` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass, pass (release run at 28ef966); with the scheduler patch and due_order 99.57% and 99.22%, 30 of 30 and 20 of 20 (f461981) | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
-| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (release run at 28ef966; the lane is unchanged since release 1.0) | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | layout of cfdf609: SIGNOFF PASS under the release bars, 32 checks (release run at 28ef966); layout of 555e652: full run with record running | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
-| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (release run at 28ef966) | - | sign-off `frozen` |
-| Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 533.3, 527.7, 534.5 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
-| Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 84.6 ps (clk_fr; 99.0 at 349f098), 70.0 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
-| Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +15 ps (functional), +14 ps (shift) | setup +71 ps, hold +11 ps | `make flat-timing` |
-| Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,193 flops, pass, 2.2% of the top's own cells (1,387 of 63,262) | pass, pass, 1.3% | own checks |
-| Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (release clone at bc9e7d5, whose flow for releases 1.0 and 1.1 equals cfdf609's) | - | `make release-hashes` |
-| Hand-off views | view checks pass | pass, manifest of 23a3182 (layout of cfdf609), clean work tree | pass | `make handoff` |
-| CI | passes, about 20 minutes | 10 passed, 0 failed, 1,063 s (4 threads, fresh clone of cfdf609) | 10 passed, 522 s | `make ci` |
+| Target | Limit | Release 1.2, layout of 555e652 | Layout of cfdf609 (before the scheduler patch) | Release 1.1 (d3a6c04) | Run |
+|---|---|---|---|---|---|
+| Placed cells of the top | at most 64,000 (goal) | 67,707, not met (pending) | 63,262, met | 80,351 | `make r12-added-cells`, sign-off `goals` |
+| Cell area of the top | at most 11,000 um2 (goal) | 11,324.3 um2, not met (pending) | 10,751.3 um2, met | 12,111.2 um2 | sign-off `placement` |
+| Power on the workload | at most 172.5 mW (goal) | 158.35 mW (estimate) | 158.37 mW (estimate) | 174.4 mW (estimate) | sign-off `power` |
+| Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +109.6 ps, +11.2 ps | +100.8 ps, +10.7 ps | +96.6 ps, +11.3 ps | top sign-off `slack` |
+| Hold cells added, functional and shift | none | 2,891 and 287 | 2,620 and none | 14,187 and 499 | `make r12-added-cells` |
+| Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 (bench and routed netlists) | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
+| Every read at the due time rule's word-time | specification, section Due time | 88 directed and about 12,000 random reads a run, both pads (test due_order) | fails (48 of 88 directed reads late or out of order) | fails (the same scheduler) | bench `then=due_order` |
+| Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | 1,750 | bench `test=workload` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.57% and 99.22%; 30 of 30, 20 of 20 | pass, pass | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (recording clone; the lane is unchanged since release 1.0) | SIGNOFF PASS under the release bars, 27 checks | SIGNOFF PASS, 27 checks | lane sign-off |
+| Top: sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, goals open on the two pending rows (recording run) | SIGNOFF PASS under the release bars, 32 checks (release run at 28ef966) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
+| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (recording run) | pass | - | sign-off `frozen` |
+| Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 533.0, 534.3, 552.6 ps | 533.3, 527.7, 534.5 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
+| Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 71.5 ps (clk_fr), 66.8 ps | 84.6 ps (clk_fr), 70.0 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
+| Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +15 ps (functional and shift) | setup +71 ps, hold +15 ps (functional), +14 ps (shift) | setup +71 ps, hold +11 ps | `make flat-timing` |
+| Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,533 flops, pass, 1.6% of the top's own cells (1,112 of 67,707) | 8 chains of 45,193 flops, pass, 2.2% (1,387 of 63,262) | pass, pass, 1.3% | own checks |
+| Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (8718803) | same (bc9e7d5) | - | `make release-hashes` |
+| Hand-off views | view checks pass | pass, with the shift SDC that sign-off reads, timed against the delivered netlists (8718803, clean work tree) | pass (23a3182) | pass | `make handoff` |
+| CI | passes, about 20 minutes | 10 passed, 0 failed, 821 s (fresh clone of ac1c5a0, 8 threads) | 10 passed, 1,063 s (cfdf609) | 10 passed, 522 s | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing and power views.
 
