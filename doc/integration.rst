@@ -719,10 +719,10 @@ patterns or fault coverage have been produced.
 Power
 -----
 
-Release 1.2 drew 158.37 mW on the same workload on its layout of commit cfdf609 (an estimate;
-its release run): its memories' clocks run only in the cycles that access them, which takes the
-macros from 152.7 to 138.0 mW, and the top's own cells drew 20.3 mW (clock 4.98, sequential
-7.28, combinational 8.08). The table below is release 1.1's.
+Release 1.2 draws 158.35 mW on the same workload on its layout of commit 555e652 (an estimate;
+its recording run): its memories' clocks run only in the cycles that access them, which takes
+the macros from 152.7 to 138.0 mW, and the top's own cells draw 20.4 mW (clock 4.66, sequential
+7.49, combinational 8.20). The table below is release 1.1's.
 
 The top sign-off computed power on the bench's workload run (10,963.5 ns of traffic in
 functional mode, clk_ln at 1 ns, corner TT, without glitch power). Each lane counts with the
@@ -778,7 +778,7 @@ now timed at ``tx_clk_N`` and meet it on every lane (`Port budgets`_).
      - +11.5 ps at FF in sign-off (shift, ``rst_q_n``), +13.9 ps in functional mode
      - Met.
    * - hold margin, release 1.2
-     - +10.7 ps at FF in sign-off, both modes (layout of cfdf609); flat timing +15 ps
+     - +11.2 ps at FF in sign-off, both modes (layout of 555e652); flat timing +15 ps
      - Met. Hold repair no longer pads ends that meet the flow's 15 ps margin.
    * - cell and area goals, release 1.2
      - 67,707 placed cells against 64,000, about 11,324 um2 against 11,000 (layout of 555e652,
@@ -879,19 +879,20 @@ of the staging FIFO returns when the front passes it.
      - Release 1.2
      - Release 1.1
    * - placed cells, cell area
-     - 63,262, 10,751.3 um2
+     - 67,707, 11,324.3 um2
      - 80,351, 12,111 um2
    * - power on the workload (estimate)
-     - 158.37 mW
+     - 158.35 mW
      - 174.4 mW (memories 23.7 mW)
    * - clock insertion at SS, clk_ln, clk_fr, clk_q
-     - 533.3, 527.7, 534.5 ps
+     - 533.0, 534.3, 552.6 ps
      - 519.2, 519.9, 537.2 ps
    * - skew within a clock, between clocks at SS
-     - 84.6 ps, 70.0 ps
+     - 71.5 ps, 66.8 ps
      - 54.3 ps, 41.2 ps
 
-The figures of release 1.2 are those of its layout of commit cfdf609 (run record Release 1.2).
+The figures of release 1.2 are those of its layout of commit 555e652, with the scheduler mended
+(run record Release 1.2).
 
 Hand-off views
 --------------
