@@ -77,7 +77,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=yield",
       "+test=latency",
       "+test=resets",
       "+test=resets +seed=2",
