@@ -111,6 +111,73 @@ ranged from 193 cells more to 1,387 fewer over five synthesis seeds. That leaves
 3,000 cells over the placed-cell goal, and it moves 544 head registers to clk_fr, so it was not
 laid out or taken into the release.
 
+Cell goals with the mended scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more attempts went after the cells that layout adds, each on a cause read from the layout
+of 555e652 by tracing its routed database. Each ran in a clone of 35dc3c5 at 8 threads with one
+make variable set on the command line (``excerpts/goal_attempts_35dc3c5.txt``). Neither reached
+the goals, so with the leaner patch above three attempts have missed them, and both goals stay
+on the pending list with the layout of 555e652 as the best figure. What limits them is the
+patch's 3,698 cells at synthesis, where the layout of cfdf609 had 738 cells to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Cause read from the layout of 555e652
+     - Placed cells, design area
+     - Outcome
+   * - memory clock lead 55 ps in place of 40 (``R12_MEMORY_CLOCK``)
+     - 2,144 of the 2,891 functional hold cells stand before the data memories' write-data
+       pins, which ask 50 ps of hold
+     - 67,265 (442 fewer), 83,207 um2 (41 less)
+     - functional hold fell to 1,705 cells, but shift-mode hold rose to 1,165 (1,043 in the
+       bank store). The memory tree then took no delay buffer, so the lead was its natural
+       62 ps, and clk_fr's arrivals at SS spread over 120.8 ps against 94.7. Not taken
+   * - no repair buffers below size x4 (``R12_DONT_USE_CELLS`` with BUFx2 and BUFx3)
+     - 5,150 of the repair buffers are of size x2 or x3, about 80 um apart on long nets, and
+       their loads see 120 to 200 ps of slew at SS against the 320 ps limit
+     - 68,247 (540 more), 83,450 um2 (202 more)
+     - electrical repair rose from 9,608 to 11,024 cells, so the buffers' strength does not
+       set their spacing. Not taken
+
+The own clock figures, flat timing and sign-off were not run on these two layouts.
+
+Turn rule of the SRAM slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By reading of the RTL, a group that alone has a write backlog could give up its read in two
+consecutive windows that end on a control word-time, since the turn logic does not pass over a
+group that gave up the last read. The bench's test yield (``tb/link_bank_yield.svh``, hooked by
+``release_1.2/04_yield_tests.patch``, chained after workload in the sign-off's bench) settles
+it by a run. Group 2 alone gets writes, sent as soon as each write credit returns or in pairs
+released on and between clk_q edges, beside its own reads at its issue rate, first alone and
+then beside reads of the other groups at bank latencies 0 to 4. A reference of the due time
+rule predicts the word-time of every line, and a difference that one group's give-up explains
+at the edge of a window that ends on a control word-time counts as that give-up. The test fails
+on a give-up in two consecutive such windows, a read given up that does not issue at the next
+clk_q edge, a give-up at any other edge or by a group without writes, any line off the rule, and
+fewer than 32 give-ups by group 2. Every written line is read back and compared.
+
+The patched scheduler passes (``excerpts/yield_cc52e48.txt``): 161 give-ups by group 2 in
+2,795 such windows, at least 6 windows apart, 7,427 lines compared; seeds 2 and 3, transmit pad
+1 and a chain after errors pass too. A write credit takes 40 to 42 ns from release to release to
+come back and be spent, against 8 ns between such windows, so a host within its credits cannot
+refill both entries in time. In a separate build with a probe, the give-ups that the test
+inferred matched the scheduler's yield signal at 129 of 129 edges. Copies of the scheduler that
+hold the backlog two clk_q cycles longer, allow a give-up at every edge, or hold a give-up for a
+second edge each fail the test with its message.
+
+Left unchecked: a give-up is invisible in a window where group 2 has no read placed; the test
+does not check that the group had both entries ready, only that it had writes; the turn order
+among several groups with a backlog is not exercised; reads that wait for a write are left out
+to keep the reference exact. The probe showed that the scheduler gives up the read 4 to 8 ns
+after it samples the backlog, by which time the buffer had drained in all 129 cases, so each
+give-up delayed a read by one clk_q cycle and no write took the freed slot. The interface
+specification bounds the delay to one cycle but does not say how soon the give-up follows the
+backlog.
+
 Layout of commit cfdf609
 ------------------------
 
