@@ -61,15 +61,22 @@ recorded in `runs/release_1.1.rst`: SIGNOFF PASS at the lane (27 checks) and at 
 releases 1.0 and 1.1 with the current flow and compares them with the hashes of the signed-off
 ones (`runs/release_1.0.sha256`, `runs/release_1.1.sha256`; a GDS with its header times zeroed).
 
-Open: release 1.2's placed-cell and cell-area goals, which the layout of 555e652 misses (above),
-so release 1.2 as it stands cannot be signed off under the release bars; the top's own cells
+Open: release 1.2's placed-cell and cell-area goals, which the layout of 555e652 misses (above)
+and which three attempts on different causes did not reach (`runs/release_1.2.rst`), so
+release 1.2 as it stands cannot be signed off under the release bars; the top's own cells
 exceed the specification's planned 38,000 (the size check passes); power and memory timing rest
 on typical-only SRAM views (estimates). The pipeline model follows the patched scheduler and
 passes (`doc/protocol_models.rst`), but at its sizes it does not tell the old staging from the
-new. By reading of the RTL, not by a run, a group that alone has a write backlog may yield its
-read in two consecutive windows that end on a control word-time, which the interface
-specification rules out; a host within its write credits seems unable to refill the buffer that
-fast, but this is unchecked.
+new. The bench's test yield (`tb/link_bank_yield.svh`) drives one group with writes as fast as
+its write credits allow beside its own reads and checks the turn rule of the SRAM slots from
+the word-time of every line: no group gives up its read in two consecutive windows that end on
+a control word-time, and a read given up issues at the next clk_q edge. The patched scheduler
+passes it, since a write credit takes 40 ns or more to come back and be spent; a scheduler that
+holds the write backlog two cycles longer fails it. The specification does not say how soon
+after both write-buffer entries become ready the group gives up its read. The scheduler gives
+it up 4 to 8 ns after it samples the backlog, and in the 129 give-ups that a probe of one run
+compared, the buffer had drained by then, so each delayed a read by one clk_q cycle without a
+write using the freed slot. That stays within the one-cycle bound but gains nothing.
 
 RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded clocks (commit
 58eeeec); release 1.1 changes it only through `eco/`, release 1.2 through `release_1.2/` on top.
@@ -89,6 +96,7 @@ are those of its sign-off at d3a6c04.
 | Hold cells added, functional and shift | none | 2,891 and 287 | 2,620 and none | 14,187 and 499 | `make r12-added-cells` |
 | Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 (bench and routed netlists) | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
 | Every read at the due time rule's word-time | specification, section Due time | 88 directed and about 12,000 random reads a run, both pads (test due_order) | fails (48 of 88 directed reads late or out of order) | fails (the same scheduler) | bench `then=due_order` |
+| No group gives up its read in two consecutive control windows | specification, section Requests that meet on one resource | pass: 161 reads given up by one group with a write backlog, never in consecutive windows, each issued at the next clk_q edge (test yield, cc52e48) | not run | not run | bench `then=yield` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | 1,750 | bench `test=workload` |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.57% and 99.22%; 30 of 30, 20 of 20 | pass, pass | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
 | Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (recording clone; the lane is unchanged since release 1.0) | SIGNOFF PASS under the release bars, 27 checks | SIGNOFF PASS, 27 checks | lane sign-off |
@@ -142,7 +150,7 @@ shift-mode stretch at its start, held low.
 | `flow/` | floorplan, scan, power grid, placement, clock tree and forwarded clocks, hold, routing, ECO, pictures and hand-off scripts of each level |
 | `checks/` | the project's own checks: scan shift, four-state reset, SLVT share, latency on netlists, flat timing, clock figures, hand-off views |
 | `eco/` | release 1.1: the RTL and test patches on release 1.0, the ECO script and its make rules; later test patches |
-| `release_1.2/` | release 1.2: the patches on release 1.1's copy (RTL: memory clock gates; bench: the due-order test) |
+| `release_1.2/` | release 1.2: the patches on release 1.1's copy (RTL: memory clock gates, scheduler due time; bench: the due-order and yield tests) |
 | `signoff/` | sign-off configurations (release 1.2's top: `link_bank_r12.toml`, release 1.1's: `link_bank_eco.toml`) and the locked limits; the pending list is `tb/pending` |
 | `doc/` | interface specification, implementation plan, integration manual, design review, protocol models |
 | `runs/` | run table, run records, report excerpts and pictures |
