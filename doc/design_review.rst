@@ -97,7 +97,8 @@ release 1.2 (run records Power and area recovery and Release 1.2).
      - minor
      - A read yields its slot at most once in a row. Excess writes wait under the host's write
        credits.
-     - bench run ``ordering`` (a write stream to group 2 must not stop its reads)
+     - bench runs ``ordering`` (a write stream to group 2 must not stop its reads) and
+       ``yield`` (no group gives up its read in two consecutive windows)
    * - DR-11
      - In shift mode scan_clk skipped the divider on the clk_fr and clk_q paths but not on
        clk_ln, 100 to 150 ps apart at SS.
