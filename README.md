@@ -108,7 +108,7 @@ are those of its sign-off at d3a6c04.
 | Scan shift, four-state reset, SLVT | every chain, no unknown output, 32% | 8 chains of 45,533 flops, pass, 1.6% of the top's own cells (1,112 of 67,707) | 8 chains of 45,193 flops, pass, 2.2% (1,387 of 63,262) | pass, pass, 1.3% | own checks |
 | Releases 1.0 and 1.1 rebuilt | same databases | same DEF, GDS and netlist (8718803) | same (bc9e7d5) | - | `make release-hashes` |
 | Hand-off views | view checks pass | pass, with the shift SDC that sign-off reads, timed against the delivered netlists (8718803, clean work tree) | pass (23a3182) | pass | `make handoff` |
-| CI | passes, about 20 minutes | 10 passed, 0 failed, 821 s (fresh clone of ac1c5a0, 8 threads) | 10 passed, 1,063 s (cfdf609) | 10 passed, 522 s | `make ci` |
+| CI | passes, about 20 minutes | 10 passed, 0 failed, 570 s (fresh clone of 3eb891a, with the test yield, 8 threads) | 10 passed, 1,063 s (cfdf609) | 10 passed, 522 s | `make ci` |
 
 Figures marked as estimates rest on the memories' typical-only timing and power views.
 
