@@ -67,6 +67,21 @@ lane and releases 1.0 and 1.1 the content stamps found current.
        clock 4.66, sequential 7.49, combinational 8.20, macros 137.99), wire length 1.804 m,
        93,793 timed endpoints (``excerpts/record_run_555e652.txt``). The lane's sign-off there
        gave SIGNOFF PASS (26 checks) and the own checks passed again
+   * - ``make -j3 -k THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release signoff`` in a clean
+       clone of 35dc3c5 whose build folder started empty, 17:35 to 20:12 UTC
+       (``excerpts/release_run_35dc3c5.txt``)
+     - every level rebuilt from the committed files to the same final DEF (sha256
+       03a494a5...). Lane SIGNOFF PASS (27 checks) under the release bars; top SIGNOFF FAIL
+       with 31 checks passed and only goals failed, on placed cells (67,707 against 64,000)
+       and cell area (11,324 against 11,000 um2), which the release bars do not accept as
+       pending; record 17 of 17, faults 6 of 6, frozen 6 of 6. Every own check passes again
+   * - ``signoff run signoff/link_bank_r12.toml --only lock,design,bench`` and ``--only
+       coverage,mutants`` at cc52e48, with the test yield in the bench
+     - pass: bench 16 of 16 items, coverage 99.57% of lines and 99.22% of branches, mutants
+       30 of 30 and 20 of 20
+   * - CI, fresh clone of 3eb891a, empty HOME and build folder, 8 threads
+       (``excerpts/ci_3eb891a.txt``)
+     - 10 passed, 0 failed in 570 s
 
 .. list-table::
    :header-rows: 1

@@ -223,6 +223,34 @@ ideal. Overflow is the global router's count of tracks over capacity. Each run h
      - 0
      - 0
      - 67,707 placed, 11,324.3 um2, 158.35 mW (estimate)
+   * - `release_1.2`_
+     - top, layout of 555e652, memory clock lead 55 ps (attempt at the cell goals)
+     - route; own checks and sign-off not run
+     - met (TNS 0)
+     - 0
+     - +14.6
+     - -
+     - -
+     - 67,265 placed, design area 41 um2 less; not taken
+   * - `release_1.2`_
+     - top, layout of 555e652, no repair buffers below x4 (attempt at the cell goals)
+     - route; own checks and sign-off not run
+     - met (TNS 0)
+     - 0
+     - +15.1
+     - -
+     - -
+     - 68,247 placed, design area 202 um2 more; not taken
+   * - `release_1.2`_
+     - both levels, layout of 555e652, commit 35dc3c5, empty build folder, release bars
+     - lane SIGNOFF PASS (27 checks), top SIGNOFF FAIL on the two goals alone (31 checks
+       passed), own checks pass
+     - +109.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 67,707 placed, 11,324 um2, 158.35 mW (estimate)
 
 .. _closure: closure.rst
 .. _release_1.0: release_1.0.rst
