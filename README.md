@@ -49,7 +49,12 @@ against 64,000, 10,751.3 um2 of cells against 11,000, 158.37 mW on the workload 
 synthesis (52,564 against 48,866), and the layout of 555e652 misses two goals: 67,707 placed
 cells and about 11,324 um2 of cells (pending rows in `tb/pending`). On that layout the bench
 with due_order, coverage and mutants pass, and every own check passes; its full sign-off with a
-renewed record gave SIGNOFF OPEN: 30 checks passed, only the two goals open.
+renewed record gave SIGNOFF OPEN: 30 checks passed, only the two goals open. Its release run
+from a clean clone of 35dc3c5, whose build folder started empty, rebuilt the same final DEF and
+gave SIGNOFF PASS at the lane (27 checks) and SIGNOFF FAIL at the top with 31 checks passed and
+only the goals failed, since the release bars take no pending item; every own check passed.
+Three attempts on different causes (a leaner scheduler patch, a longer memory clock lead, larger
+repair buffers) did not bring the cells under the goals (`runs/release_1.2.rst`).
 
 **Release 1.1** (commit d3a6c04) adds upstream fault injection (register 8'h12) as a functional
 ECO on release 1.0's routed top (`runs/eco_fault_injection.rst`) and stays signed off as
@@ -81,9 +86,10 @@ write using the freed slot. That stays within the one-cycle bound but gains noth
 RTL: frozen at commit 5e8950a, changed once after the freeze for the forwarded clocks (commit
 58eeeec); release 1.1 changes it only through `eco/`, release 1.2 through `release_1.2/` on top.
 
-Figures of release 1.2 come from its layout of commit 555e652, built at 8 threads: its recording
-run in a clean clone of 8292f05 (sign-off, lane sign-off and own checks), the hand-off at
-8718803 and CI at ac1c5a0 (`runs/release_1.2.rst`). The layout of cfdf609, before the scheduler
+Figures of release 1.2 come from its layout of commit 555e652, built at 8 threads: its release
+run at 35dc3c5 (sign-off of both levels under the release bars and own checks), its recording
+run in a clean clone of 8292f05 (the record), the hand-off at 8718803, the function checks with
+the test yield at cc52e48 and CI at 3eb891a (`runs/release_1.2.rst`). The layout of cfdf609, before the scheduler
 patch, is signed off; its figures come from the release run at 28ef966. Release 1.1's figures
 are those of its sign-off at d3a6c04.
 
@@ -99,9 +105,9 @@ are those of its sign-off at d3a6c04.
 | No group gives up its read in two consecutive control windows | specification, section Requests that meet on one resource | pass: 161 reads given up by one group with a write backlog, never in consecutive windows, each issued at the next clk_q edge (test yield, cc52e48) | not run | not run | bench `then=yield` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | 1,750 | bench `test=workload` |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.57% and 99.22%; 30 of 30, 20 of 20 | pass, pass | 99.5% and 99.2%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
-| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (recording clone; the lane is unchanged since release 1.0) | SIGNOFF PASS under the release bars, 27 checks | SIGNOFF PASS, 27 checks | lane sign-off |
-| Top: sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, goals open on the two pending rows (recording run) | SIGNOFF PASS under the release bars, 32 checks (release run at 28ef966) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
-| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (recording run) | pass | - | sign-off `frozen` |
+| Lane: sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks (release run at 35dc3c5; the lane is unchanged since release 1.0) | SIGNOFF PASS under the release bars, 27 checks | SIGNOFF PASS, 27 checks | lane sign-off |
+| Top: sign-off | SIGNOFF PASS | SIGNOFF FAIL under the release bars on the two goals alone, 31 checks passed (release run at 35dc3c5); SIGNOFF OPEN with 30 checks passed in the recording run | SIGNOFF PASS under the release bars, 32 checks (release run at 28ef966) | SIGNOFF PASS under the release bars, 32 checks | top sign-off |
+| Top: frozen against release 1.1 | ports, pins, pin order, outline, M8, M9 | pass (release run) | pass | - | sign-off `frozen` |
 | Clock insertion at SS, clk_ln, clk_fr, clk_q | 570, 680 ps (specification 600, 715 ps) | 533.0, 534.3, 552.6 ps | 533.3, 527.7, 534.5 ps | 519.2, 519.9, 537.2 ps | `make clock-figures` |
 | Skew within a clock, between clocks, SS | 90 ps (specification 100 ps) | 71.5 ps (clk_fr), 66.8 ps | 84.6 ps (clk_fr), 70.0 ps | 54.3 ps, 41.2 ps | `make clock-figures` |
 | Flat timing, both modes, SS and FF | 0 ps | setup +71 ps, hold +15 ps (functional and shift) | setup +71 ps, hold +15 ps (functional), +14 ps (shift) | setup +71 ps, hold +11 ps | `make flat-timing` |
