@@ -783,7 +783,9 @@ now timed at ``tx_clk_N`` and meet it on every lane (`Port budgets`_).
    * - cell and area goals, release 1.2
      - 67,707 placed cells against 64,000, about 11,324 um2 against 11,000 (layout of 555e652,
        with the scheduler mended); 63,262 and 10,751.3 um2 on the layout of cfdf609 before it
-     - Open (pending rows). The mended scheduler adds about 3,700 cells at synthesis.
+     - Open (pending rows). The mended scheduler adds 3,698 cells at synthesis, and three
+       attempts to win them back fell short, so release 1.2 fails the release bars on these
+       two goals alone.
    * - shift-mode clock skew
      - 401 ps against 500 ps at SS
      - Met.
