@@ -15,8 +15,8 @@ the response builder, no cell moved, removed or resized, 114 nets rerouted, and 
 pins, pin order, placement, clock tree and supply mesh unchanged (run record ECO: upstream
 fault injection). Everything this manual gives for placing, supplying, clocking and resetting
 the block therefore holds for release 1.1 as for release 1.0, and the lane is that of release
-1.0. The hand-off views (``make handoff``) are those of release 1.1. Its figures that differ
-are listed in `Release 1.1`_.
+1.0. The figures of release 1.1 that differ are listed in `Release 1.1`_. The hand-off views
+(``make handoff``) are those of release 1.2 (`Release 1.2`_), built at commit 8718803.
 
 Unless a table names another run, the figures come from the build of commit 5c83183 from a
 clean checkout. Release 1.0 is the clean-checkout build of commit af521f1, which differs from
@@ -906,9 +906,8 @@ timer against the netlist and the constraints it was written from, and each LEF 
 netlist's ports. Each mode's constraints must equal the files that the top's sign-off reads for
 that mode, and the delivered netlists and parasitics of both levels must meet setup at SS and
 hold at SS and FF with them. The manifest (``build/handoff/manifest.txt``) is written last with
-the commit, size and SHA-256 of every file. The views of the release run were built at commit
-5c83183. Its manifest names one changed file in the work tree, ``runs/signoff.csv``, which the
-sign-off writes and no view reads.
+the commit, size and SHA-256 of every file. The delivered views are release 1.2's, from its
+layout of commit 555e652, built at commit 8718803 with a clean work tree.
 
 .. list-table::
    :header-rows: 1
@@ -925,74 +924,74 @@ sign-off writes and no view reads.
      - GDS
      - ``link_bank.gds``
      -
-     - 5c83183
+     - 8718803
    * - abstract for the chip
      - link_bank
      - LEF
      - ``link_bank.lef``
      -
-     - 5c83183
+     - 8718803
    * - timing model
      - link_bank
      - Liberty
      - ``link_bank_ss.lib``, ``link_bank_tt.lib``, ``link_bank_ff.lib``
      - SS, TT, FF
-     - 5c83183
+     - 8718803
    * - routed netlist
      - link_bank
      - Verilog
      - ``link_bank.v``
      -
-     - 5c83183
+     - 8718803
    * - parasitics
      - link_bank
      - SPEF
      - ``link_bank_ss.spef``, ``link_bank_tt.spef``, ``link_bank_ff.spef``
      - SS, TT, FF
-     - 5c83183
+     - 8718803
    * - constraints
      - link_bank
      - SDC
-     - ``link_bank_func.sdc``, ``link_bank_shift.sdc`` (in release 1.2 the top's shift
-       constraints followed by those that remove the words' hold budget in shift mode)
+     - ``link_bank_func.sdc``, ``link_bank_shift.sdc`` (the top's shift constraints followed
+       by those that remove the words' hold budget in shift mode)
      - func, shift
-     - 5c83183
+     - 8718803
    * - layout
      - lane
      - GDS
      - ``lane.gds``
      -
-     - 5c83183
+     - 8718803
    * - abstract as the top uses it
      - lane
      - LEF
      - ``lane.lef``
      -
-     - 5c83183
+     - 8718803
    * - timing model
      - lane
      - Liberty
      - ``lane_ss.lib``, ``lane_tt.lib``, ``lane_ff.lib``
      - SS, TT, FF
-     - 5c83183
+     - 8718803
    * - routed netlist
      - lane
      - Verilog
      - ``lane.v``
      -
-     - 5c83183
+     - 8718803
    * - parasitics
      - lane
      - SPEF
      - ``lane_ss.spef``, ``lane_tt.spef``, ``lane_ff.spef``
      - SS, TT, FF
-     - 5c83183
+     - 8718803
    * - constraints
      - lane
      - SDC
      - ``lane_func.sdc``, ``lane_shift.sdc``
      - func, shift
-     - 5c83183
+     - 8718803
 
 The SS, TT and FF views use the kit's slow, typical and fast cells. The kit has one set of
 extraction rules, so the three SPEF files of a level describe the same wires with the same

@@ -343,11 +343,11 @@ frame without commands is accepted like any other and serves as filler.
 The arrival edge T of a frame is the start of the clk_ln cycle in which the last bit of its
 word0 is on the rx_data port of the latest lane. The lanes of one frame may arrive at different
 times. For the same word, the cycles that deliver its last bit on the eight lanes may be at most
-29 ns apart (2 × DESKEW_DEPTH - 1). Within that range the skew does not change the latency.
-Beyond it the block delivers no frame. Up to 32 ns it still trains and sets trained, but each
-entry of the earliest lane is overwritten by the one 30 ns later before it is read, so a frame
-is accepted only when its share on that lane equals that of the frame 30 ns later, and is
-otherwise discarded with ds_nak = 1. From 33 ns training may not complete.
+29 ns apart (2 × DESKEW_DEPTH - 1). Within that range the skew does not change the latency. Up
+to 32 ns the block still trains and sets trained, but each entry of the earliest lane is
+overwritten by the one 30 ns later before it is read, so a frame is accepted only when its share
+on that lane equals that of the frame 30 ns later, and is otherwise discarded with ds_nak = 1.
+From 33 ns training may not complete, and when it does, which frames are accepted is free.
 
 Downstream frame
 ----------------
@@ -866,11 +866,14 @@ Refresh
 When the refresh interval N is not 0, the scheduler counts clk_q edges. Edge 0 is the clk_q edge
 at which the clk_q domain reset is released or at which the scheduler takes a nonzero N in place
 of 0. At every N-th edge a stall of S clk_q cycles starts, S being the stall length, and no read
-issues at the S clk_q edges that follow. A new nonzero N keeps the count, so the next stall
-starts at the edge at which the count reaches the new N, or at the next edge when it is already
-past it. A new S applies from the next stall. Writes continue during a stall. A stall length of
-N or more holds reads permanently, and setting N to 0 ends a running stall. A read held by a
-stall issues after it, possibly after its due word-time, and keeps its order. No read is lost.
+issues at the S clk_q edges that follow, and a stall that starts ends one that is still running.
+A new nonzero N keeps the count, so the next stall starts at the edge at which the count reaches
+the new N, or at the next edge when it is already past it. A new S applies from the next stall.
+The scheduler counts with a new N or S from the clk_q edge after the one at which it takes it.
+Writes continue during a stall. A stall length of N or more holds reads permanently, and after N
+is set to 0 no stall holds reads from the second clk_q edge after the one at which the scheduler
+takes it. A read held by a stall issues after it, possibly after its due word-time, and keeps its
+order. No read is lost.
 
 Read latency
 ------------

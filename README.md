@@ -100,7 +100,7 @@ are those of its sign-off at d3a6c04.
 | Power on the workload | at most 172.5 mW (goal) | 158.35 mW (estimate) | 158.37 mW (estimate) | 174.4 mW (estimate) | sign-off `power` |
 | Top: setup and hold slack, both modes, SS, TT, FF | 0 ps | +109.6 ps, +11.2 ps | +100.8 ps, +10.7 ps | +96.6 ps, +11.3 ps | top sign-off `slack` |
 | Hold cells added, functional and shift | none | 2,891 and 287 | 2,620 and none | 14,187 and 499 | `make r12-added-cells` |
-| Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 (bench and routed netlists) | 35,000 ps, 0 | 35,000 ps, 0 | bench, `make netlist-latency` |
+| Read latency, max and spread | 46,000 ps, 0 ps | 35,000 ps, 0 (bench and routed netlists) | 35,000 ps for a lone read, 45,000 ps and a spread of 10,000 ps beside another read of its group, not met | 35,000 ps for a lone read, 45,000 ps and a spread of 10,000 ps beside another read of its group, not met | bench, `make netlist-latency` |
 | Every read at the due time rule's word-time | specification, section Due time | 88 directed and about 12,000 random reads a run, both pads (test due_order) | fails (48 of 88 directed reads late or out of order) | fails (the same scheduler) | bench `then=due_order` |
 | No group gives up its read in two consecutive control windows | specification, section Requests that meet on one resource | pass: 161 reads given up by one group with a write backlog, never in consecutive windows, each issued at the next clk_q edge (test yield, cc52e48) | not run | not run | bench `then=yield` |
 | Upstream lines per 1000 frames | at least 1,750 | 1,750 | 1,750 | 1,750 | bench `test=workload` |
